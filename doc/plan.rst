@@ -1,0 +1,240 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : aldc_dre specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+=====================================
+aldc_dre specification
+=====================================
+
+1 Design
+========
+
+``aldc_dre`` is the ALDC compression engine of an enterprise tape drive
+controller, with append-point dictionary rebuild, in IHP SG13G2 at 155 MHz. It
+holds ``CHANNELS`` compression channels (1 or 2, default 2) and shared logic.
+Each channel compresses one dataset stream at one byte per clk_core cycle
+(155 MB/s) against a 1,024-byte history held in flip-flop compare rows. At an
+append point a channel replays the compressed records written since the last
+access point through a decoder into a shadow history SRAM, then copies that
+history into its compare rows while it already encodes the appended record.
+
+The block is one flat level, about 110,000 cells with 16 SRAM macros, in a
+strip four times as long as it is high. Channel 0 takes the west half and
+channel 1 the east half. Ports, data formats and registers are given in the
+interface specification, which is part of this specification.
+
+2 Clocks, modes and resets
+==========================
+
+The clocks are listed in the following table.
+
+==========  ==========  ==================  ================  ====================
+Clock       Port        Functional (func)   Shift (shift)     Uncertainty (hold / setup)
+==========  ==========  ==================  ================  ====================
+clk_core    clk_core    6.451 ns, 155 MHz   40 ns, 25 MHz     0.05 / 0.20 ns
+clk_buf     clk_buf     7.518 ns, 133 MHz   40 ns, 25 MHz     0.05 / 0.23 ns
+==========  ==========  ==================  ================  ====================
+
+clk_buf is asynchronous to clk_core. Data crosses only through the two-port
+SRAMs with Gray-coded pointers behind two-flop synchronizers, plus single-bit
+levels and toggles through two-flop synchronizers and the reset synchronizers.
+The constraints bound each crossing by ``set_max_delay -ignore_clock_latency``
+of one clk_core period (6.451 ns) with ``set_false_path -hold``, and use no
+clock groups. In shift mode the test controller drives both clock ports at
+25 MHz with ``scan_en`` and ``test_mode`` at 1. Every chain stays in one clock
+domain, so no lockup latch is needed.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a reset synchronizer in its domain. In test mode the synchronizer
+outputs are replaced by the reset port. The domain that keeps running never
+resets running logic asynchronously. It learns of the other domain's reset by a
+request that crosses a synchronizer, and clears its FIFO sides synchronously.
+
+After a domain leaves reset it requests a flush from the other domain and keeps
+its ports closed until the other domain acknowledges. The other domain closes
+its ports, clears its FIFO sides and its Gray pointers, acknowledges, and
+reopens its ports once the request falls. Both domains reset together at power
+on run the same exchange. The outcome at the ports of a reset of one domain
+alone is given in section 4 of the interface specification.
+
+3 Channel
+=========
+
+Each channel contains the units listed in the following table.
+
+=====================  =========================================================================
+Unit                   Function
+=====================  =========================================================================
+Byte feed              Reads record words from the record FIFO and gives one byte a cycle
+Match array            1,024 rows: byte, row clock gate, registered compare (eq), match flag
+Match control          Any-match reduction, restart, length 1 to 271, record start and end
+Readiness              32-segment bitmap, encoder thermometer and append-segment mask
+Position encoder       Pipelined lowest-index encoder from the match vector to 10 bits
+Token packer           Literals, copy pointers, end marker, packing into 32-bit words
+Rebuild decoder        ALDC decoder at one byte a cycle into the shadow history
+Refill                 Shadow history into the rows, four bytes a cycle, newest first
+Channel control        States, commands, errors, counters, index ring
+FIFOs                  Record, rebuild and output FIFOs, 256 x 64 over two-port SRAMs
+Stream ports           clk_buf side of each stream: registers, drop after reset, abort word
+=====================  =========================================================================
+
+3.1 Match pipeline
+------------------
+
+A byte passes four stages. The byte feed registers it with its record flags.
+The broadcast stage registers it into 32 segment copies, one per 32 rows. The
+compare stage compares every row with its segment copy, masks the result with
+the row's readiness and registers it as ``eq``, and writes the byte into the row
+at the write pointer. The compare uses the row's old byte. The match stage
+closes the recurrence
+
+::
+
+    ext[i]   = eq[i] & match[i-1]
+    any      = OR over all i of ext[i]
+    restart  = !any | length == 271 | record start | flush
+    match[i] = ext[i] | (eq[i] & restart)
+
+in one cycle, with i - 1 taken modulo 1,024. ``length`` and the record flags
+are registers, so only the OR tree and the restart broadcast lie in the loop.
+The position encoder registers a lowest-index encoding of the match vector
+every cycle, so that a string that ends has its end row p available a cycle
+later, and the displacement is (p - length + 1) mod 1,024.
+
+Bytes that the feed does not supply leave bubbles that travel with a valid
+bit. The array updates ``eq`` and ``match`` only for a valid byte. In the cycle
+after a record's last byte, the match stage ends the string whether or not a
+byte is present (flush), so a record closes without waiting for the next one
+and no cycle is lost between records. At most one string token and one end
+marker, 36 bits, are sent in a cycle, and the token packer absorbs them at that
+rate.
+
+The byte feed stops when the output FIFO's free space falls to the words that
+the pipeline can still produce, so the pipeline itself never stalls.
+
+3.2 Readiness
+-------------
+
+A row takes part in matching only while it holds its true history byte: the
+byte of the position that it stands for, within the last 1,024 positions since
+the access point. The row's mask is
+
+::
+
+    valid[r] = ready[s]
+             | (s == encoder segment  & low <= j < write pointer mod 32)
+             | (s == append segment  & append_low_done & j < R mod 32)
+
+for row r in segment s = r / 32 at index j = r mod 32. ``low`` is R mod 32 while
+the encoder is in the append segment after an append, and 0 otherwise.
+
+* An access point clears every ``ready`` bit and starts the encoder at row 0.
+* An append clears every ``ready`` bit and starts the encoder at row R mod 1024.
+  The append segment is R mod 1024 / 32. Its rows below R mod 32 belong to
+  refill, and ``append_low_done`` is 1 at once when R mod 32 is 0.
+* When the encoder writes row 31 of a segment, that segment becomes ready if
+  the encoder wrote it from row 0. The append segment becomes ready once the
+  encoder has left it and refill has written its rows below R mod 32.
+* When refill writes the lowest word of a segment other than the append
+  segment, that segment becomes ready. Writing the lowest word of the append
+  segment sets ``append_low_done``.
+* When refill finishes with R of 1,024 or more, every row holds true history
+  and the append segment becomes ready.
+
+3.3 Append point
+----------------
+
+At an append the host writes the record index and INDEX_COUNT, and writes
+APPEND. The decoder reads entry by entry from the record index, skips rebuild
+words up to each record's offset, decodes the record at one byte a cycle,
+checks its length and flags a copy whose source lies before position 0.
+
+The decoder writes each decoded byte into the shadow history at word
+(position mod 1024) / 4, byte lane position mod 4, through the macro's bit mask,
+so that the other bytes of the word keep their older positions. It gathers the
+bytes of the word in progress in a register with a valid bit per byte. A copy
+whose source position lies in the word in progress or in a word whose write is
+still in flight is served from registers. Any other source is read from the
+SRAM. Port B never reads a word in the cycle port A writes it, and the SRAM
+wrapper asserts that rule.
+
+When the replay of R bytes ends, the encoder starts with its write pointer at R
+mod 1024 and every row masked. Refill starts once the last shadow write has
+completed. It copies positions R - 1 down to max(0, R - 1024), newest first,
+one shadow word a cycle into the four rows of that word. In each word it writes
+only rows whose position is in that range and that the encoder has not written
+since the append, so in a partly written word only the remaining rows are
+written. Refill stops at the first of these events:
+
+* it has copied every position in the range;
+* the next word's four rows have all been written by the encoder;
+* a new rebuild or an abort starts.
+
+A new rebuild is held until refill has stopped.
+
+The tokens of an appended record depend on how far refill has come when each
+byte is compared, so they follow the cycle timing of the channel. Every one of
+them still decodes, from the access point, to the record's bytes.
+
+4 Memories
+==========
+
+Each channel has eight macros, sixteen in all. Every SRAM sits behind a wrapper
+that ties ``A_DLY`` and ``B_DLY`` to 1 and brings out the BIST ports.
+
+=========================  ==============================  ===================  ===================
+Instance                   Macro                           Port A               Port B
+=========================  ==============================  ===================  ===================
+Record FIFO, banks 0, 1    RM_IHPSG13_2P_256x32_c2_bm_bist write, clk_buf       read, clk_core
+Rebuild FIFO, banks 0, 1   RM_IHPSG13_2P_256x32_c2_bm_bist write, clk_buf       read, clk_core
+Output FIFO, banks 0, 1    RM_IHPSG13_2P_256x32_c2_bm_bist write, clk_core      read, clk_buf
+Shadow history             RM_IHPSG13_2P_256x32_c2_bm_bist write, clk_core      read, clk_core
+Record index               RM_IHPSG13_1P_256x16_c2_bm_bist read and write, clk_core
+=========================  ==============================  ===================  ===================
+
+A stream FIFO is 256 entries of 64 bits over its two macros side by side. Bank
+0 holds the data word and bank 1 the framing bits (``last``, and for records
+the byte count, for output words ``abort``), so that framing crosses the clock
+domains in the SRAM with its word. Bank 1's other bits are written as zero.
+
+Read data leaves the two-port macro 5.25 to 5.33 ns after its clock at the slow
+corner. With 5% derate (5.60 ns), 0.2 ns of uncertainty and the 0.31 ns setup
+of a scan flip-flop, about 0.35 ns of a clk_core period remains. Every read
+port therefore drives a register placed against the macro's pin edge with no
+logic before it, and the macro clock pins are taken from an earlier point of
+the tree than their capture registers.
+
+5 Test
+======
+
+Full scan uses muxed scan flip-flops in 16 chains, 14 on clk_core and 2 on
+clk_buf, stitched by placement after the first global placement. ``scan_en``
+selects the shift path, and ``test_mode`` forces every clock gate open and hands
+the reset port to the reset pins. Clock gates are ``sg13g2_slgcp_1`` behind a
+wrapper, one for each history row and one for each other register group with
+an enable.
+
+The memory BIST is RTL in the shared logic. One controller on clk_core runs
+March C- through the macros' BIST ports, with ``*_BIST_CLK`` taken from clk_core
+through a clock gate that also clocks the collar beside each macro. The collar
+generates address and data and compares read data two cycles after the read,
+because the macro's Liberty has no arc from its BIST clock and static timing
+does not see BIST reads. Before ``*_BIST_EN`` rises, each clk_buf port is stopped
+by request and acknowledge across the synchronizers, and it stays stopped until
+one cycle after ``*_BIST_EN`` falls.
+
+6 Verification
+==============
+
+The Python reference model in ``model/`` encodes and decodes ALDC bit for bit
+by the rules of section 2 of the interface specification, and models append
+points, refill and readiness. For a stream that starts at an access point the
+model's tokens are exactly the block's. For an appended record the bench
+decodes the block's output from the access point and checks it against the
+record.
+
+The self-checking testbench is written from this specification. Its runs are
+listed in ``tb/`` and in the design review table. The sustained workload runs
+both channels on low-entropy data, appends on both channels together, and
+prints ``FIGURE encode_mbps``, ``FIGURE peak_start_ns`` and ``FIGURE
+peak_end_ns``.
