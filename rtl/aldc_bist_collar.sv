@@ -1,0 +1,97 @@
+// ----------------------------------------------------------------------------
+// aldc_bist_collar.sv : March C- engine beside one SRAM macro
+// ----------------------------------------------------------------------------
+
+module aldc_bist_collar #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  input  logic [WIDTH-1:0] read_data,
+  output logic             memory_enable,
+  output logic             write_enable,
+  output logic             read_enable,
+  output logic [7:0]       address,
+  output logic [WIDTH-1:0] write_data,
+  output logic             done,
+  output logic             fail
+);
+
+  // Step counter {element, address count, phase}
+  localparam logic [11:0] LAST_STEP = {3'd5, 8'hFF, 1'b1};
+
+  logic [11:0] step;
+  logic [2:0]  element;
+  logic [7:0]  count;
+  logic        phase;
+  logic        running;
+  logic        started;
+  logic        expected;
+  logic [1:0]  read_pipe;
+  logic [1:0]  expect_pipe;
+
+  assign element = step[11:9];
+  assign count   = step[8:1];
+  assign phase   = step[0];
+
+  // The counter runs freely on the gated clock, so it needs no enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (start) begin
+      step <= '0;
+    end else begin
+      step <= step + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      started <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+      started <= 1'b1;
+    end else if (step == LAST_STEP) begin
+      running <= 1'b0;
+    end
+  end
+
+  // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0
+  assign read_enable   = running & ~phase & (element != 3'd0);
+  assign write_enable  = running & (phase ? (element != 3'd5) : (element == 3'd0));
+  assign memory_enable = read_enable | write_enable;
+  assign address       = (element >= 3'd3) ? ~count : count;
+  assign write_data    = {WIDTH{element[0]}};
+  assign expected      = ~element[0];
+
+  // Compare two cycles after the macro samples the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pipe   <= '0;
+      expect_pipe <= '0;
+    end else begin
+      read_pipe   <= {read_pipe[0], read_enable};
+      expect_pipe <= {expect_pipe[0], expected};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+      done <= 1'b0;
+    end else if (start) begin
+      fail <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      if (read_pipe[1] && (read_data != {WIDTH{expect_pipe[1]}})) begin
+        fail <= 1'b1;
+      end
+      if (started && !running && (read_pipe == 2'b00)) begin
+        done <= 1'b1;
+      end
+    end
+  end
+
+endmodule

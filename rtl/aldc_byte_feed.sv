@@ -1,0 +1,108 @@
+// ----------------------------------------------------------------------------
+// aldc_byte_feed.sv : record words to one byte a cycle
+// ----------------------------------------------------------------------------
+
+module aldc_byte_feed (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // record FIFO, show-ahead
+  input  logic        rec_valid,
+  input  logic [34:0] rec_word,
+  output logic        rec_take,
+
+  // output FIFO room
+  input  logic [8:0]  out_free,
+
+  // control
+  input  logic        enable,
+  input  logic        hold,
+  input  logic        start,
+  input  logic [31:0] start_position,
+
+  // byte to the broadcast stage
+  output logic        feed_valid,
+  output logic [7:0]  feed_byte,
+  output logic        feed_first,
+  output logic        feed_last,
+  output logic [9:0]  feed_row,
+
+  output logic [31:0] position,
+  output logic        record_open
+);
+
+  // Bytes stop below 32 free words. Up to 14 bytes can still be issued or in
+  // flight from the feed to the output register after out_free drops, each
+  // gives at most one word, a record tail can add two more, and the packer
+  // queue holds four.
+  localparam logic [8:0] OUT_RESERVE = 9'd32;
+
+  logic       room;
+  logic [1:0] byte_index;
+  logic [1:0] final_index;
+  logic       final_byte;
+  logic       record_final;
+  logic       issue;
+  logic [7:0] selected;
+
+  // Output room, registered
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= out_free >= OUT_RESERVE;
+    end
+  end
+
+  // Byte of the head word
+  always_comb begin
+    case (byte_index)
+      2'd0:    selected = rec_word[31:24];
+      2'd1:    selected = rec_word[23:16];
+      2'd2:    selected = rec_word[15:8];
+      default: selected = rec_word[7:0];
+    endcase
+  end
+
+  assign final_index  = rec_word[32] ? rec_word[34:33] : 2'd3;
+  assign final_byte   = byte_index == final_index;
+  assign record_final = rec_word[32] & final_byte;
+
+  // A new record starts only while enabled and not held
+  assign issue    = rec_valid & room & ~start & (record_open | (enable & ~hold));
+  assign rec_take = issue & final_byte;
+
+  // Word, record and position state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_index  <= 2'd0;
+      record_open <= 1'b0;
+      position    <= 32'd0;
+    end else if (start) begin
+      byte_index  <= 2'd0;
+      record_open <= 1'b0;
+      position    <= start_position;
+    end else if (issue) begin
+      byte_index  <= final_byte ? 2'd0 : byte_index + 2'd1;
+      record_open <= ~record_final;
+      position    <= position + 32'd1;
+    end
+  end
+
+  // Feed register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_valid <= 1'b0;
+    end else begin
+      feed_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    feed_byte  <= selected;
+    feed_first <= ~record_open;
+    feed_last  <= record_final;
+    feed_row   <= position[9:0];
+  end
+
+endmodule
