@@ -216,7 +216,7 @@ Offset   Name          Type  Fields
 0x0014   BIST_STATUS   RO    [0] RUNNING, [1] DONE, [2] REFUSED, [3] PASS
 0x0018   BIST_PASS     RO    [15:0] one bit per macro, 1 when its test passed
 0x001C   BIST_FAIL     RO    [15:0] one bit per macro, 1 when its test failed
-0x0020   WRITE_COUNT   RO    [31:0] register writes carried out since reset
+0x0020   WRITE_COUNT   RO    [31:0] write handshakes since reset, to any address
 0x0024   BUS_ERROR     W1C   [0] INDEX_DURING_BIST, [1] UNMAPPED
 =======  ============  ====  ========================================================
 
@@ -264,12 +264,15 @@ entries and then advances INDEX_HEAD. The decoder waits at record j while j
 mod 128 equals INDEX_HEAD, and advances INDEX_TAIL as it finishes each entry's
 reads. The host may overwrite entry j mod 64 with record j + 64 once INDEX_TAIL
 has passed j, so a replay of more than 64 records is fed while it runs. An
-APPEND sets INDEX_TAIL to 0, and the host sets INDEX_HEAD before it.
+APPEND sets INDEX_TAIL to 0, and the host sets INDEX_HEAD before it. The
+decoder advances INDEX_TAIL when it has read an entry, before it decodes that
+record, and the host may write record j while (j - INDEX_TAIL) mod 128 is below
+64.
 
 3.5 Commands and states
 -----------------------
 
-A channel is in one of three states. IDLE holds no valid history, and the
+A COMMAND write with no bit set does nothing. A channel is in one of three states. IDLE holds no valid history, and the
 channel reads no record words, which wait in the record FIFO. ENCODE encodes
 records, and REBUILD replays a rebuild stream. A channel leaves reset in IDLE.
 
@@ -298,6 +301,10 @@ and refill running. INDEX_COUNT = 0 gives R = 0 at once and reads no stream
 word. An error ends a rebuild early: the decoder drops the replay stream up to
 its ``rbd_last``, sets its ERROR bit and IRQ ERROR, and the state is IDLE.
 
+Any command, ABORT included, waits in ENCODE while a record is open. An
+ERROR.COMMAND raises no interrupt. APPEND with INDEX_COUNT = 0 raises
+REBUILD_DONE and enters ENCODE at position 0 with every row masked.
+
 The rebuild errors are listed in the following table.
 
 =====================  ====================================================================
@@ -310,10 +317,21 @@ OFFSET                 A record's offset lies behind the words already read
 FRAMING                ``rbd_last`` before the last record ended, or missing at its end
 =====================  ====================================================================
 
+The first error in stream order is reported. BAD_CODE is raised at the code. A
+copy's BEFORE_ACCESS_POINT is tested before its LENGTH. LENGTH is raised as soon
+as a token would pass the entry's length, or at the end marker of a short
+record. FRAMING covers a stream that ends inside a record or before a record's
+offset, and words after the last record. When one word shows both a wrong length
+and a wrong ``rbd_last``, LENGTH and FRAMING are set together. The error bits are
+set when the drop has reached the stream's last word.
+Fill bits after the end marker are not checked. After an error REPLAY_BYTES
+holds the bytes decoded up to it.
+
 3.6 BIST
 --------
 
-BIST_CTRL.START runs March C- on all 16 macros. It is refused, with
+BIST_CTRL.START runs March C- on all 16 macros. A START while BIST runs is
+ignored. It is refused, with
 BIST_STATUS.REFUSED and nothing else changed, unless every channel is IDLE with
 no pending command and all its FIFOs empty. While BIST runs, every stream port
 is closed (ready and valid 0), commands are refused, and an access to a record
@@ -332,7 +350,11 @@ alone has the following outcome at the ports.
   and acknowledge between the domains, has completed. No transfer is accepted
   while the logic behind a port is in reset.
 * The domain that keeps running clears its FIFO sides synchronously. Every word
-  in the FIFOs is lost.
+  in the FIFOs is lost. It sees the other domain's reset through a
+  synchronizer, so a port may still take a word in the first three cycles of
+  its clock after the other reset asserts. Such a word is lost with the rest
+  and counted in LOSS, and a register access that had started may still be
+  acknowledged.
 * At each input port that had taken part of a record (or of a replay stream)
   without its last word, the words that follow are dropped up to and including
   the next ``rec_last`` (or ``rbd_last``). A port that stood at a record
@@ -345,7 +367,12 @@ alone has the following outcome at the ports.
   on.
 * Each channel that was not IDLE, had a record open at a port or held a word
   in a FIFO sets its LOSS flag, kept in the domain that was not reset, and
-  raises IRQ LOSS. Its state is IDLE. ACCESS_POINT or APPEND clears LOSS.
+  raises IRQ LOSS. Its state is IDLE and a pending command is dropped.
+  ACCESS_POINT or APPEND clears LOSS. A channel that was IDLE with nothing in
+  flight sets no LOSS.
+* ``rst_core_n`` clears the counters, ERROR, IRQ_STATUS, INDEX_COUNT and
+  REPLAY_BYTES. ``rst_buf_n`` alone leaves every register. The abort word is not
+  counted in WORDS_OUT.
 
 5 Ordering where requests meet
 ==============================

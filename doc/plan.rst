@@ -172,6 +172,22 @@ written. Refill stops at the first of these events:
 
 A new rebuild is held until refill has stopped.
 
+Refill visits each shadow word once, going down from word ((R - 1) mod 1024) / 4,
+and writes all of that word's rows that are in range on that visit. With R of
+1,024 or more and R mod 4 not 0, the first word therefore holds both the newest
+and the oldest positions of the range. The number of words is min(256,
+(R - 1) / 4 - max(0, R - 1024) / 4 + 1). The second stop event is tested before
+a word is written, so a word that the encoder has written only in part is still
+written in its remaining rows.
+
+Within one cycle the compare sees the rows and masks as they stood before the
+cycle. The encoder then writes its row and refill writes its word, leaving out
+the encoder's row. A change of readiness takes effect from the next byte.
+
+Refill's late rows can lie above the write pointer in the encoder's current
+segment. They hold true history but stay masked until the encoder overwrites
+them, because that segment becomes ready only when the encoder leaves it.
+
 The tokens of an appended record depend on how far refill has come when each
 byte is compared, so they follow the cycle timing of the channel. Every one of
 them still decodes, from the access point, to the record's bytes.
