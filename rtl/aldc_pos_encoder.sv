@@ -17,7 +17,7 @@ module aldc_pos_encoder (
   logic            group_clock;
   logic            row_clock;
 
-  logic [31:0]     segment_any;
+  logic [30:0]     segment_any;
   logic [4:0]      segment_index [32];
   logic [2:0]      group_any;
   logic [7:0]      group_index   [4];
@@ -80,10 +80,12 @@ module aldc_pos_encoder (
     .gated_clk   (row_clock)
   );
 
-  // Stage 1, within each segment
+  // Stage 1, within each segment, segment 31 when no other holds a match
   always_ff @(posedge segment_clock) begin
+    for (int segment = 0; segment < 31; segment++) begin
+      segment_any[segment] <= |match[32 * segment +: 32];
+    end
     for (int segment = 0; segment < 32; segment++) begin
-      segment_any[segment]   <= |match[32 * segment +: 32];
       segment_index[segment] <= lowest_of_32(match[32 * segment +: 31]);
     end
   end
