@@ -184,6 +184,14 @@ Within one cycle the compare sees the rows and masks as they stood before the
 cycle. The encoder then writes its row and refill writes its word, leaving out
 the encoder's row. A change of readiness takes effect from the next byte.
 
+The test of rows that the encoder has written, and every readiness change that
+refill makes, take effect at the refill write, not at its shadow read. When
+refill stops, the shadow reads that it has in flight are dropped with no row
+write and no readiness change. An access point, an abort and the end of BIST
+also clear the append segment and its ``append_low_done``. Refill's last write
+lands at most 260 cycles after the append. It is the accepted APPEND that stops
+refill, after which the rebuild starts.
+
 Refill's late rows can lie above the write pointer in the encoder's current
 segment. They hold true history but stay masked until the encoder overwrites
 them, because that segment becomes ready only when the encoder leaves it.
