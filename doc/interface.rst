@@ -179,6 +179,14 @@ since the last access point, each as the encoder wrote it. Its last word has
 in words from the start of the replay stream and its length in bytes. The
 decoder skips words ahead of a record's offset.
 
+Replay streams pair in order with accepted APPEND commands, and words that
+arrive before their APPEND wait in the rebuild FIFO for it. The buffer manager
+must send every stream that an accepted APPEND owes, whole, even after an ABORT
+or a rebuild error, since the decoder drops the rest of such a stream up to its
+``rbd_last`` and holds the next rebuild until that drop has ended. After a reset
+that sets LOSS, the buffer manager sends replay streams only for APPEND commands
+given after the reset.
+
 3 Registers
 ===========
 
@@ -330,7 +338,8 @@ holds the bytes decoded up to it.
 3.6 BIST
 --------
 
-BIST_CTRL.START runs March C- on all 16 macros. A START while BIST runs is
+BIST_CTRL.START runs March C- on all 16 macros. BIST counts as running from
+START until the clk_buf ports have reopened. A START while BIST runs is
 ignored. It is refused, with
 BIST_STATUS.REFUSED and nothing else changed, unless every channel is IDLE with
 no pending command and all its FIFOs empty. While BIST runs, every stream port
