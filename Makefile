@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, floorplan and placement of aldc_dre
+# ----------------------------------------------------------------------------
+
+TOP      := aldc_dre
+CHANNELS := 2
+BUILD    := build/$(TOP)
+THREADS  := 8
+
+RTL_DIR   := rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# Sign-off reads the layout with the kit flow's technology LEF, whose via
+# rules are named unlike the kit's own, so the layout is made with it too.
+TECH_LEF   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SLOW_LIBS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+SDC_FUNC  := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP)_common.sdc
+
+NETLIST := $(BUILD)/synth.v
+REPORTS := $(BUILD)/reports
+
+export TOP CHANNELS THREADS RTL_DIR RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS
+export SDC_FUNC SDC_SHIFT NETLIST REPORTS
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage's stamp holds the checksums of its inputs and is rewritten only
+# when one of them changed, so a stage runs again exactly when its inputs
+# differ, whatever their dates.
+define stamp
+	@mkdir -p $(BUILD)/logs $(REPORTS)
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FORCE:
+.PHONY: FORCE synth floorplan place clean
+.PRECIOUS: $(BUILD)/report_%.sum
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth:     $(NETLIST)
+floorplan: $(BUILD)/3_grid.odb
+place:     $(BUILD)/6_place.odb $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt
+
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS))
+
+$(NETLIST): $(BUILD)/synth.sum
+	$(run_synthesis)
+
+$(BUILD)/1_floorplan.sum: $(NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) flow/floorplan.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sum
+	$(call run_router,flow/floorplan.tcl,,$(basename $@),1_floorplan)
+
+$(BUILD)/2_scan.sum: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$@,$(BUILD)/1_floorplan.odb flow/scan.tcl)
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.sum
+	$(call run_router,flow/scan.tcl,$(BUILD)/1_floorplan,$(basename $@),2_scan,SCAN_STEP=swap)
+
+$(BUILD)/3_grid.sum: $(BUILD)/2_scan.odb FORCE
+	$(call stamp,$@,$(BUILD)/2_scan.odb flow/pdn.tcl)
+
+$(BUILD)/3_grid.odb: $(BUILD)/3_grid.sum
+	$(call run_router,flow/pdn.tcl,$(BUILD)/2_scan,$(basename $@),3_grid)
+
+$(BUILD)/4_global.sum: $(BUILD)/3_grid.odb FORCE
+	$(call stamp,$@,$(BUILD)/3_grid.odb flow/place.tcl $(SDC_FILES))
+
+$(BUILD)/4_global.odb: $(BUILD)/4_global.sum
+	$(call run_router,flow/place.tcl,$(BUILD)/3_grid,$(basename $@),4_global,PLACE_STEP=global)
+
+$(BUILD)/5_stitch.sum: $(BUILD)/4_global.odb FORCE
+	$(call stamp,$@,$(BUILD)/4_global.odb flow/scan.tcl)
+
+$(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.sum
+	$(call run_router,flow/scan.tcl,$(BUILD)/4_global,$(basename $@),5_stitch,SCAN_STEP=stitch)
+
+$(BUILD)/6_place.sum: $(BUILD)/5_stitch.odb FORCE
+	$(call stamp,$@,$(BUILD)/5_stitch.odb flow/place.tcl $(SDC_FILES))
+
+$(BUILD)/6_place.odb: $(BUILD)/6_place.sum
+	$(call run_router,flow/place.tcl,$(BUILD)/5_stitch,$(basename $@),6_place,PLACE_STEP=detail)
+
+$(BUILD)/report_%.sum: $(BUILD)/6_place.odb FORCE
+	$(call stamp,$@,$(BUILD)/6_place.odb flow/report.tcl $(SDC_FILES))
+
+$(REPORTS)/timing_%.txt: $(BUILD)/report_%.sum
+	$(call run_router,flow/report.tcl,$(BUILD)/6_place,,report_$*,MODE=$*)
+
+clean:
+	rm -rf $(BUILD)
