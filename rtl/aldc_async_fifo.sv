@@ -9,6 +9,7 @@ module aldc_async_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_flush,
+  input  logic        wr_pointer_clear,
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
   output logic [8:0]  wr_free,
@@ -18,6 +19,7 @@ module aldc_async_fifo (
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        rd_flush,
+  input  logic        rd_pointer_clear,
   output logic        rd_valid,
   output logic [63:0] rd_data,
   input  logic        rd_take,
@@ -81,7 +83,7 @@ module aldc_async_fifo (
   // Write side
   // --------------------------------------------------------------------------
   assign write_next           = write_pointer + {8'd0, wr_valid};
-  assign write_pointer_enable = wr_valid | wr_flush;
+  assign write_pointer_enable = wr_valid | wr_pointer_clear;
 
   aldc_clock_gate write_pointer_gate (
     .clk         (wr_clk),
@@ -90,11 +92,10 @@ module aldc_async_fifo (
     .gated_clk   (write_pointer_clk)
   );
 
-  always_ff @(posedge write_pointer_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
-    end else if (wr_flush) begin
+  // No reset, so that a reset of this side alone never moves the pointer under
+  // the running side. The flush exchange clears it once both sides are closed.
+  always_ff @(posedge write_pointer_clk) begin
+    if (wr_pointer_clear) begin
       write_pointer <= '0;
       write_gray    <= '0;
     end else begin
@@ -154,7 +155,7 @@ module aldc_async_fifo (
   assign occupancy           = {1'b0, hold_count} + {2'b00, capture_valid} + {2'b00, in_flight};
   assign issue               = ~rd_flush & stored_available & (occupancy <= 3'd2);
   assign read_next           = read_pointer + 9'd1;
-  assign read_pointer_enable = issue | rd_flush;
+  assign read_pointer_enable = issue | rd_pointer_clear;
 
   aldc_clock_gate read_pointer_gate (
     .clk         (rd_clk),
@@ -163,17 +164,15 @@ module aldc_async_fifo (
     .gated_clk   (read_pointer_clk)
   );
 
-  // The writer may reuse an entry as soon as its read is issued
-  always_ff @(posedge read_pointer_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      read_pointer    <= '0;
-      read_gray <= '0;
-    end else if (rd_flush) begin
-      read_pointer    <= '0;
-      read_gray <= '0;
+  // The writer may reuse an entry as soon as its read is issued. No reset, as
+  // on the write side, and rd_flush stops the reads that would move it.
+  always_ff @(posedge read_pointer_clk) begin
+    if (rd_pointer_clear) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
     end else begin
-      read_pointer    <= read_next;
-      read_gray <= to_gray(read_next);
+      read_pointer <= read_next;
+      read_gray    <= to_gray(read_next);
     end
   end
 

@@ -109,8 +109,9 @@ module aldc_bist #(
       end
 
       case (state)
+        // A stale acknowledge of the last stop refuses the start
         IDLE: begin
-          if (start && all_quiet) begin
+          if (start && all_quiet && !stop_ack_seen) begin
             state   <= STOP;
             stop    <= 1'b1;
             running <= 1'b1;

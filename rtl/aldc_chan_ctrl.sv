@@ -265,12 +265,18 @@ module aldc_chan_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_clear <= 1'b0;
-      active       <= 1'b0;
       quiet        <= 1'b0;
     end else begin
       engine_clear <= flush;
-      active       <= (state != IDLE) | pending | ~encoder_idle | decode_busy | refill_busy | ~fifos_empty;
       quiet        <= (state == IDLE) & ~pending & encoder_idle & ~decode_busy & ~refill_busy & fifos_empty;
+    end
+  end
+
+  // Held through rst_core_n and the flush that follows, so that the buffer
+  // side decides LOSS on the state at the reset and not on a lagging copy
+  always_ff @(posedge clk) begin
+    if (!flush) begin
+      active <= (state != IDLE) | pending | ~encoder_idle | decode_busy | refill_busy | ~fifos_empty;
     end
   end
 

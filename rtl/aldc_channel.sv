@@ -34,11 +34,13 @@ module aldc_channel (
   input  logic        buf_flush_start,
   input  logic        buf_closed,
   input  logic        buf_clear,
+  input  logic        buf_pointer_clear,
 
   // core-domain exchange
   input  logic        core_flush,
   input  logic        core_flush_start,
   input  logic        core_clear,
+  input  logic        core_pointer_clear,
 
   // BIST
   input  logic        bist_active,
@@ -216,75 +218,81 @@ module aldc_channel (
   // FIFOs
   // --------------------------------------------------------------------------
   aldc_async_fifo record_fifo (
-    .test_mode  (test_mode),
-    .wr_clk     (clk_buf),
-    .wr_rst_n   (buf_rst_n),
-    .wr_flush   (buf_clear),
-    .wr_valid   (rec_wr_valid),
-    .wr_data    (rec_wr_data),
-    .wr_free    (rec_wr_free),
-    .wr_empty   (rec_wr_empty),
-    .rd_clk     (clk_core),
-    .rd_rst_n   (core_rst_n),
-    .rd_flush   (core_clear),
-    .rd_valid   (rec_rd_valid),
-    .rd_data    (rec_rd_data),
-    .rd_take    (rec_rd_take),
-    .rd_empty   (rec_rd_empty),
-    .bist_clk   (bist_clk),
-    .bist_rst_n (bist_rst_n),
-    .bist_en    (bist_en),
-    .bist_start (bist_start),
-    .bist_done  (bist_done[1:0]),
-    .bist_fail  (bist_fail[1:0])
+    .test_mode        (test_mode),
+    .wr_clk           (clk_buf),
+    .wr_rst_n         (buf_rst_n),
+    .wr_flush         (buf_clear),
+    .wr_pointer_clear (buf_pointer_clear),
+    .wr_valid         (rec_wr_valid),
+    .wr_data          (rec_wr_data),
+    .wr_free          (rec_wr_free),
+    .wr_empty         (rec_wr_empty),
+    .rd_clk           (clk_core),
+    .rd_rst_n         (core_rst_n),
+    .rd_flush         (core_clear),
+    .rd_pointer_clear (core_pointer_clear),
+    .rd_valid         (rec_rd_valid),
+    .rd_data          (rec_rd_data),
+    .rd_take          (rec_rd_take),
+    .rd_empty         (rec_rd_empty),
+    .bist_clk         (bist_clk),
+    .bist_rst_n       (bist_rst_n),
+    .bist_en          (bist_en),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done[1:0]),
+    .bist_fail        (bist_fail[1:0])
   );
 
   aldc_async_fifo rebuild_fifo (
-    .test_mode  (test_mode),
-    .wr_clk     (clk_buf),
-    .wr_rst_n   (buf_rst_n),
-    .wr_flush   (buf_clear),
-    .wr_valid   (rbd_wr_valid),
-    .wr_data    (rbd_wr_data),
-    .wr_free    (rbd_wr_free),
-    .wr_empty   (rbd_wr_empty),
-    .rd_clk     (clk_core),
-    .rd_rst_n   (core_rst_n),
-    .rd_flush   (core_clear),
-    .rd_valid   (rbd_rd_valid),
-    .rd_data    (rbd_rd_data),
-    .rd_take    (rbd_rd_take),
-    .rd_empty   (rbd_rd_empty),
-    .bist_clk   (bist_clk),
-    .bist_rst_n (bist_rst_n),
-    .bist_en    (bist_en),
-    .bist_start (bist_start),
-    .bist_done  (bist_done[3:2]),
-    .bist_fail  (bist_fail[3:2])
+    .test_mode        (test_mode),
+    .wr_clk           (clk_buf),
+    .wr_rst_n         (buf_rst_n),
+    .wr_flush         (buf_clear),
+    .wr_pointer_clear (buf_pointer_clear),
+    .wr_valid         (rbd_wr_valid),
+    .wr_data          (rbd_wr_data),
+    .wr_free          (rbd_wr_free),
+    .wr_empty         (rbd_wr_empty),
+    .rd_clk           (clk_core),
+    .rd_rst_n         (core_rst_n),
+    .rd_flush         (core_clear),
+    .rd_pointer_clear (core_pointer_clear),
+    .rd_valid         (rbd_rd_valid),
+    .rd_data          (rbd_rd_data),
+    .rd_take          (rbd_rd_take),
+    .rd_empty         (rbd_rd_empty),
+    .bist_clk         (bist_clk),
+    .bist_rst_n       (bist_rst_n),
+    .bist_en          (bist_en),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done[3:2]),
+    .bist_fail        (bist_fail[3:2])
   );
 
   aldc_async_fifo output_fifo (
-    .test_mode  (test_mode),
-    .wr_clk     (clk_core),
-    .wr_rst_n   (core_rst_n),
-    .wr_flush   (core_clear),
-    .wr_valid   (out_wr_valid),
-    .wr_data    (out_wr_data),
-    .wr_free    (out_wr_free),
-    .wr_empty   (out_wr_empty),
-    .rd_clk     (clk_buf),
-    .rd_rst_n   (buf_rst_n),
-    .rd_flush   (buf_clear),
-    .rd_valid   (out_rd_valid),
-    .rd_data    (out_rd_data),
-    .rd_take    (out_rd_take),
-    .rd_empty   (out_rd_empty),
-    .bist_clk   (bist_clk),
-    .bist_rst_n (bist_rst_n),
-    .bist_en    (bist_en),
-    .bist_start (bist_start),
-    .bist_done  (bist_done[5:4]),
-    .bist_fail  (bist_fail[5:4])
+    .test_mode        (test_mode),
+    .wr_clk           (clk_core),
+    .wr_rst_n         (core_rst_n),
+    .wr_flush         (core_clear),
+    .wr_pointer_clear (core_pointer_clear),
+    .wr_valid         (out_wr_valid),
+    .wr_data          (out_wr_data),
+    .wr_free          (out_wr_free),
+    .wr_empty         (out_wr_empty),
+    .rd_clk           (clk_buf),
+    .rd_rst_n         (buf_rst_n),
+    .rd_flush         (buf_clear),
+    .rd_pointer_clear (buf_pointer_clear),
+    .rd_valid         (out_rd_valid),
+    .rd_data          (out_rd_data),
+    .rd_take          (out_rd_take),
+    .rd_empty         (out_rd_empty),
+    .bist_clk         (bist_clk),
+    .bist_rst_n       (bist_rst_n),
+    .bist_en          (bist_en),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done[5:4]),
+    .bist_fail        (bist_fail[5:4])
   );
 
   // --------------------------------------------------------------------------
@@ -301,16 +309,22 @@ module aldc_channel (
 
   always_ff @(posedge clk_buf or negedge buf_rst_n) begin
     if (!buf_rst_n) begin
-      buf_activity   <= 1'b0;
       buf_empty      <= 1'b1;
       active_history <= '0;
     end else begin
-      buf_activity   <= rec_in_record | rbd_in_record | out_record_open
-                      | rec_holding | rbd_holding | out_holding
-                      | ~rec_wr_empty | ~rbd_wr_empty | ~out_rd_empty;
       buf_empty      <= ~rec_holding & ~rbd_holding & ~out_holding
                       & rec_wr_empty & rbd_wr_empty & out_rd_empty;
       active_history <= {active_history[0], active_seen};
+    end
+  end
+
+  // Held through rst_buf_n and the flush that follows, so that the core side
+  // decides LOSS on what this side held when the reset asserted
+  always_ff @(posedge clk_buf) begin
+    if (!buf_flush) begin
+      buf_activity <= rec_in_record | rbd_in_record | out_record_open
+                    | rec_holding | rbd_holding | out_holding
+                    | ~rec_wr_empty | ~rbd_wr_empty | ~out_rd_empty;
     end
   end
 
@@ -335,7 +349,9 @@ module aldc_channel (
         toggle_age <= '0;
       end
 
-      if (buf_flush_start && (active_seen || (active_history != 2'b00) || buf_activity)) begin
+      // A word taken while the flush runs is lost as well
+      if ((buf_flush_start && (active_seen || (active_history != 2'b00) || buf_activity))
+          || (buf_flush && (rec_holding || rbd_holding))) begin
         buf_loss <= 1'b1;
       end else if (!buf_flush && toggle_seen != toggle_taken && toggle_age == 2'd3) begin
         buf_loss <= 1'b0;

@@ -61,8 +61,11 @@ module aldc_dre #(
   logic                   buf_request_before;
   logic                   buf_ack_seen;
   logic                   core_busy;
+  logic                   core_settled;
   logic                   core_flush_start;
   logic                   core_clear;
+  logic                   core_peer_closed;
+  logic                   core_pointer_clear;
 
   // Reset exchange, buffer side
   logic                   buf_request;
@@ -71,9 +74,11 @@ module aldc_dre #(
   logic                   core_request_before;
   logic                   core_ack_seen;
   logic                   buf_busy;
+  logic                   buf_settled;
   logic                   buf_flush_start;
   logic                   buf_closed;
   logic                   buf_clear;
+  logic                   buf_pointer_clear;
 
   // BIST
   logic                   bist_active;
@@ -138,7 +143,10 @@ module aldc_dre #(
   // Flush exchange
   // --------------------------------------------------------------------------
   // Each domain requests a flush from reset until the other acknowledges, and
-  // acknowledges the other's request until it falls.
+  // acknowledges the other's request until it falls. A domain clears its FIFO
+  // pointers only once it knows that the other side has closed. LOSS is decided
+  // only by a domain whose own flush has ended, because the other domain's
+  // levels are not valid before its first flush at power on.
   aldc_sync #(
     .WIDTH (2)
   ) core_exchange_sync (
@@ -154,19 +162,26 @@ module aldc_dre #(
       core_ack           <= 1'b0;
       buf_request_before <= 1'b0;
       core_busy          <= 1'b1;
+      core_settled       <= 1'b0;
       core_flush_start   <= 1'b0;
+      core_peer_closed   <= 1'b0;
     end else begin
       if (buf_ack_seen) begin
         core_request <= 1'b0;
       end
+      if (!core_busy) begin
+        core_settled <= 1'b1;
+      end
       core_ack           <= buf_request_seen;
       buf_request_before <= buf_request_seen;
       core_busy          <= core_request | buf_ack_seen | buf_request_seen | core_ack;
-      core_flush_start   <= buf_request_seen & ~buf_request_before;
+      core_flush_start   <= buf_request_seen & ~buf_request_before & core_settled;
+      core_peer_closed   <= buf_ack_seen | buf_request_seen | core_ack;
     end
   end
 
-  assign core_clear = core_busy | bist_core_clear;
+  assign core_clear         = core_busy | bist_core_clear;
+  assign core_pointer_clear = core_peer_closed | bist_core_clear;
 
   aldc_sync #(
     .WIDTH (4)
@@ -183,21 +198,27 @@ module aldc_dre #(
       buf_ack             <= 1'b0;
       core_request_before <= 1'b0;
       buf_busy            <= 1'b1;
+      buf_settled         <= 1'b0;
       buf_flush_start     <= 1'b0;
       buf_closed          <= 1'b1;
       buf_clear           <= 1'b1;
+      buf_pointer_clear   <= 1'b0;
       bist_stop_ack       <= 1'b0;
     end else begin
       if (core_ack_seen) begin
         buf_request <= 1'b0;
       end
+      if (!buf_busy) begin
+        buf_settled <= 1'b1;
+      end
       buf_ack             <= core_request_seen;
       core_request_before <= core_request_seen;
       buf_busy            <= buf_request | core_ack_seen | core_request_seen | buf_ack;
-      buf_flush_start     <= core_request_seen & ~core_request_before;
+      buf_flush_start     <= core_request_seen & ~core_request_before & buf_settled;
       buf_closed          <= buf_request | core_ack_seen | core_request_seen | buf_ack
                            | bist_stop_seen | bist_clear_seen | bist_stop_ack;
       buf_clear           <= buf_request | core_ack_seen | core_request_seen | buf_ack | bist_clear_seen;
+      buf_pointer_clear   <= core_ack_seen | core_request_seen | buf_ack | bist_clear_seen;
       bist_stop_ack       <= buf_closed & (bist_stop_seen | bist_clear_seen);
     end
   end
@@ -276,54 +297,56 @@ module aldc_dre #(
   // --------------------------------------------------------------------------
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
     aldc_channel unit (
-      .clk_core         (clk_core),
-      .clk_buf          (clk_buf),
-      .core_rst_n       (core_rst_n),
-      .buf_rst_n        (buf_rst_n),
-      .test_mode        (test_mode),
-      .rec_valid        (rec_valid[c]),
-      .rec_ready        (rec_ready[c]),
-      .rec_data         (rec_data[32*c +: 32]),
-      .rec_last         (rec_last[c]),
-      .rec_bytes        (rec_bytes[2*c +: 2]),
-      .rbd_valid        (rbd_valid[c]),
-      .rbd_ready        (rbd_ready[c]),
-      .rbd_data         (rbd_data[32*c +: 32]),
-      .rbd_last         (rbd_last[c]),
-      .cmp_valid        (cmp_valid[c]),
-      .cmp_ready        (cmp_ready[c]),
-      .cmp_data         (cmp_data[32*c +: 32]),
-      .cmp_last         (cmp_last[c]),
-      .cmp_abort        (cmp_abort[c]),
-      .buf_flush        (buf_busy),
-      .buf_flush_start  (buf_flush_start),
-      .buf_closed       (buf_closed),
-      .buf_clear        (buf_clear),
-      .core_flush       (core_busy),
-      .core_flush_start (core_flush_start),
-      .core_clear       (core_clear),
-      .bist_active      (bist_active),
-      .bist_mask_all    (bist_mask_all),
-      .quiet            (channel_quiet[c]),
-      .bist_clk         (bist_clk),
-      .bist_rst_n       (core_rst_n),
-      .bist_en          (bist_en),
-      .bist_start       (bist_start),
-      .bist_done        (macro_done[8*c +: 8]),
-      .bist_fail        (macro_fail[8*c +: 8]),
-      .reg_write        (chan_write[c]),
-      .reg_word         (chan_word),
-      .reg_wdata        (chan_wdata),
-      .reg_rdata        (chan_rdata[32*c +: 32]),
-      .index_req        (index_req[c]),
-      .index_wr         (index_wr),
-      .index_addr       (index_addr),
-      .index_wdata      (index_wdata),
-      .index_ack        (index_ack[c]),
-      .index_rdata      (index_rdata[16*c +: 16]),
-      .irq_rebuild_done (irq_rebuild_done[c]),
-      .irq_error        (irq_error[c]),
-      .irq_loss         (irq_loss[c])
+      .clk_core           (clk_core),
+      .clk_buf            (clk_buf),
+      .core_rst_n         (core_rst_n),
+      .buf_rst_n          (buf_rst_n),
+      .test_mode          (test_mode),
+      .rec_valid          (rec_valid[c]),
+      .rec_ready          (rec_ready[c]),
+      .rec_data           (rec_data[32*c +: 32]),
+      .rec_last           (rec_last[c]),
+      .rec_bytes          (rec_bytes[2*c +: 2]),
+      .rbd_valid          (rbd_valid[c]),
+      .rbd_ready          (rbd_ready[c]),
+      .rbd_data           (rbd_data[32*c +: 32]),
+      .rbd_last           (rbd_last[c]),
+      .cmp_valid          (cmp_valid[c]),
+      .cmp_ready          (cmp_ready[c]),
+      .cmp_data           (cmp_data[32*c +: 32]),
+      .cmp_last           (cmp_last[c]),
+      .cmp_abort          (cmp_abort[c]),
+      .buf_flush          (buf_busy),
+      .buf_flush_start    (buf_flush_start),
+      .buf_closed         (buf_closed),
+      .buf_clear          (buf_clear),
+      .buf_pointer_clear  (buf_pointer_clear),
+      .core_flush         (core_busy),
+      .core_flush_start   (core_flush_start),
+      .core_clear         (core_clear),
+      .core_pointer_clear (core_pointer_clear),
+      .bist_active        (bist_active),
+      .bist_mask_all      (bist_mask_all),
+      .quiet              (channel_quiet[c]),
+      .bist_clk           (bist_clk),
+      .bist_rst_n         (core_rst_n),
+      .bist_en            (bist_en),
+      .bist_start         (bist_start),
+      .bist_done          (macro_done[8*c +: 8]),
+      .bist_fail          (macro_fail[8*c +: 8]),
+      .reg_write          (chan_write[c]),
+      .reg_word           (chan_word),
+      .reg_wdata          (chan_wdata),
+      .reg_rdata          (chan_rdata[32*c +: 32]),
+      .index_req          (index_req[c]),
+      .index_wr           (index_wr),
+      .index_addr         (index_addr),
+      .index_wdata        (index_wdata),
+      .index_ack          (index_ack[c]),
+      .index_rdata        (index_rdata[16*c +: 16]),
+      .irq_rebuild_done   (irq_rebuild_done[c]),
+      .irq_error          (irq_error[c]),
+      .irq_loss           (irq_loss[c])
     );
   end
 

@@ -109,6 +109,7 @@ module aldc_rebuild_decoder (
   logic [4:0]  fault_held;
   logic [15:0] record_total;
   logic        done_load;
+  logic        replay_load;
 
   // index entries
   logic [15:0] fetch_count;
@@ -274,6 +275,7 @@ module aldc_rebuild_decoder (
   assign finish_now   = (state == STATE_FINISH) & drained & ~abort;
   assign stop         = running & (abort | expand_fault);
   assign done_load    = finish_now | launch_empty;
+  assign replay_load  = done_load | (stop & ~abort);
   assign busy         = (state != STATE_IDLE) | start_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,9 +340,10 @@ module aldc_rebuild_decoder (
     end
   end
 
+  // Bytes decoded up to an error are kept for REPLAY_BYTES
   aldc_clock_gate gate_replay (
     .clk         (clk),
-    .enable      (done_load),
+    .enable      (replay_load),
     .test_enable (test_mode),
     .gated_clk   (clock_replay)
   );
