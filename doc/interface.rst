@@ -325,10 +325,9 @@ OFFSET                 A record's offset lies behind the words already read
 FRAMING                ``rbd_last`` before the last record ended, or missing at its end
 =====================  ====================================================================
 
-The first error in stream order is reported. BAD_CODE is raised at the code. A
-copy's BEFORE_ACCESS_POINT is tested before its LENGTH. LENGTH is raised as soon
-as a token would pass the entry's length, or at the end marker of a short
-record. FRAMING covers a stream that ends inside a record or before a record's
+The first error in stream order is reported. BAD_CODE is raised at the code. LENGTH is raised at the
+record's end marker, so an error found earlier in a record that is too long is
+the one reported. FRAMING covers a stream that ends inside a record or before a record's
 offset, and words after the last record. When one word shows both a wrong length
 and a wrong ``rbd_last``, LENGTH and FRAMING are set together. The error bits are
 set when the drop has reached the stream's last word.
@@ -379,6 +378,11 @@ alone has the following outcome at the ports.
   raises IRQ LOSS. Its state is IDLE and a pending command is dropped.
   ACCESS_POINT or APPEND clears LOSS. A channel that was IDLE with nothing in
   flight sets no LOSS.
+* LOSS is decided once in the domain that kept running, in its first cycle
+  after it sees the other domain's flush request. It uses the channel state and
+  the FIFO and port state as they stood in the last cycle before the reset,
+  and any word that a port takes while the flush runs. Neither domain decides
+  LOSS before its own flush after power on has ended.
 * ``rst_core_n`` clears the counters, ERROR, IRQ_STATUS, INDEX_COUNT and
   REPLAY_BYTES. ``rst_buf_n`` alone leaves every register. The abort word is not
   counted in WORDS_OUT.

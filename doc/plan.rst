@@ -53,7 +53,10 @@ request that crosses a synchronizer, and clears its FIFO sides synchronously.
 After a domain leaves reset it requests a flush from the other domain and keeps
 its ports closed until the other domain acknowledges. The other domain closes
 its ports, clears its FIFO sides and its Gray pointers, acknowledges, and
-reopens its ports once the request falls. Both domains reset together at power
+reopens its ports once the request falls. The FIFO pointers have no
+asynchronous reset. The domain that was reset keeps its pointers until it sees
+the acknowledge and then clears them, so that both sides are at 0 before
+either reopens and the running domain never sees a pointer move under it. Both domains reset together at power
 on run the same exchange. The outcome at the ports of a reset of one domain
 alone is given in section 4 of the interface specification.
 

@@ -93,8 +93,6 @@ class Decoder:
                 source = copy_source(self.position, token.displacement)
                 if source < 0:
                     raise RebuildFault("BEFORE_ACCESS_POINT", f"copy at {self.position} from {source}")
-            if len(record) + count > length:
-                raise RebuildFault("LENGTH", f"more than {length} bytes")
 
             for step in range(count):
                 value = token.value if source is None else self.load(source + step)
