@@ -12,7 +12,7 @@ ROUTER    := laypnr
 # /opt/signoff; the script takes its paths from the environment.
 define run_synthesis
 	$(SYNTHESIS) --version > $(BUILD)/logs/synth.version
-	$(SYNTHESIS) tools/synth.tcl > $(BUILD)/logs/synth.log 2>&1 \
+	taskset -c $(CPUS) $(SYNTHESIS) tools/synth.tcl > $(BUILD)/logs/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 endef
 
@@ -20,9 +20,9 @@ endef
 # Router
 # ----------------------------------------------------------------------------
 # $(call run_router,SCRIPT,INPUT,OUTPUT,LOG,VARIABLES): one flow step in a
-# fresh session, on the pinned thread count, ending with the script.
+# fresh session, on the pinned thread count and cores, ending with the script.
 define run_router
 	FLOW_IN=$(2) FLOW_OUT=$(3) $(5) \
-	    $(ROUTER) -threads $(THREADS) -no_init -no_splash -exit -log $(BUILD)/logs/$(4).log $(1) \
+	    taskset -c $(CPUS) $(ROUTER) -threads $(THREADS) -no_init -no_splash -exit -log $(BUILD)/logs/$(4).log $(1) \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/$(4).log; exit 1; }
 endef
