@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# Makefile : synthesis, floorplan and placement of aldc_dre
+# Makefile : synthesis and layout of aldc_dre
 # ----------------------------------------------------------------------------
 
 TOP      := aldc_dre
 CHANNELS := 2
 BUILD    := build/$(TOP)
 THREADS  := 8
+CPUS     := 0-7
 
 RTL_DIR   := rtl
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -31,8 +32,9 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP)_common.sdc
 
 NETLIST := $(BUILD)/synth.v
 REPORTS := $(BUILD)/reports
+PYTHON  := $(or $(PYTHON_EXE),python3)
 
-export TOP CHANNELS THREADS RTL_DIR RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS
+export TOP CHANNELS THREADS CPUS RTL_DIR RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS
 export SDC_FUNC SDC_SHIFT NETLIST REPORTS
 
 include tools/tools.mk
@@ -50,15 +52,20 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth floorplan place clean
+.PHONY: FORCE synth floorplan place cts groute route picture clean
 .PRECIOUS: $(BUILD)/report_%.sum
+.SECONDEXPANSION:
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 synth:     $(NETLIST)
 floorplan: $(BUILD)/3_grid.odb
-place:     $(BUILD)/6_place.odb $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt
+place:     $(BUILD)/6_place.odb $(REPORTS)/timing_place_func.txt $(REPORTS)/timing_place_shift.txt
+cts:       $(BUILD)/7_cts.odb $(REPORTS)/timing_cts_func.txt $(REPORTS)/timing_cts_shift.txt
+groute:    $(BUILD)/8_groute.odb $(REPORTS)/timing_groute_func.txt $(REPORTS)/timing_groute_shift.txt
+route:     $(BUILD)/final.def
+picture:   runs/layout_place.png
 
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS))
@@ -85,7 +92,7 @@ $(BUILD)/3_grid.odb: $(BUILD)/3_grid.sum
 	$(call run_router,flow/pdn.tcl,$(BUILD)/2_scan,$(basename $@),3_grid)
 
 $(BUILD)/4_global.sum: $(BUILD)/3_grid.odb FORCE
-	$(call stamp,$@,$(BUILD)/3_grid.odb flow/place.tcl $(SDC_FILES))
+	$(call stamp,$@,$(BUILD)/3_grid.odb flow/place.tcl flow/layers.tcl $(SDC_FILES))
 
 $(BUILD)/4_global.odb: $(BUILD)/4_global.sum
 	$(call run_router,flow/place.tcl,$(BUILD)/3_grid,$(basename $@),4_global,PLACE_STEP=global)
@@ -97,16 +104,54 @@ $(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.sum
 	$(call run_router,flow/scan.tcl,$(BUILD)/4_global,$(basename $@),5_stitch,SCAN_STEP=stitch)
 
 $(BUILD)/6_place.sum: $(BUILD)/5_stitch.odb FORCE
-	$(call stamp,$@,$(BUILD)/5_stitch.odb flow/place.tcl $(SDC_FILES))
+	$(call stamp,$@,$(BUILD)/5_stitch.odb flow/place.tcl flow/layers.tcl $(SDC_FILES))
 
 $(BUILD)/6_place.odb: $(BUILD)/6_place.sum
 	$(call run_router,flow/place.tcl,$(BUILD)/5_stitch,$(basename $@),6_place,PLACE_STEP=detail)
 
-$(BUILD)/report_%.sum: $(BUILD)/6_place.odb FORCE
-	$(call stamp,$@,$(BUILD)/6_place.odb flow/report.tcl $(SDC_FILES))
+$(BUILD)/7_cts.sum: $(BUILD)/6_place.odb FORCE
+	$(call stamp,$@,$(BUILD)/6_place.odb flow/cts.tcl flow/layers.tcl $(SDC_FILES))
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.sum
+	$(call run_router,flow/cts.tcl,$(BUILD)/6_place,$(basename $@),7_cts)
+
+$(BUILD)/8_groute.sum: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$@,$(BUILD)/7_cts.odb flow/route.tcl flow/layers.tcl $(SDC_FILES))
+
+$(BUILD)/8_groute.odb: $(BUILD)/8_groute.sum
+	$(call run_router,flow/route.tcl,$(BUILD)/7_cts,$(basename $@),8_groute,ROUTE_STEP=global)
+
+$(BUILD)/9_route.sum: $(BUILD)/8_groute.odb FORCE
+	$(call stamp,$@,$(BUILD)/8_groute.odb flow/route.tcl flow/layers.tcl $(SDC_FILES))
+
+$(BUILD)/9_route.odb: $(BUILD)/9_route.sum
+	$(call run_router,flow/route.tcl,$(BUILD)/8_groute,$(basename $@),9_route,ROUTE_STEP=detail)
+
+$(BUILD)/final.def: $(BUILD)/9_route.odb
+	cp $(BUILD)/9_route.def $@
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# timing_STAGE_MODE.txt, from the stage's database in a session of its own
+STAGE_DB_place  := $(BUILD)/6_place
+STAGE_DB_cts    := $(BUILD)/7_cts
+STAGE_DB_groute := $(BUILD)/8_groute
+stage_of = $(word 1,$(subst _, ,$(1)))
+mode_of  = $(word 2,$(subst _, ,$(1)))
+
+$(BUILD)/report_%.sum: $$(STAGE_DB_$$(call stage_of,$$*)).odb FORCE
+	$(call stamp,$@,$< flow/report.tcl flow/layers.tcl $(SDC_FILES))
 
 $(REPORTS)/timing_%.txt: $(BUILD)/report_%.sum
-	$(call run_router,flow/report.tcl,$(BUILD)/6_place,,report_$*,MODE=$*)
+	$(call run_router,flow/report.tcl,$(STAGE_DB_$(call stage_of,$*)),,report_$*,STAGE=$(call stage_of,$*) MODE=$(call mode_of,$*))
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+runs/layout_place.png: $(BUILD)/6_place.odb flow/picture.py
+	@mkdir -p runs
+	$(PYTHON) flow/picture.py --def $(BUILD)/6_place.def --out $@ $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 clean:
 	rm -rf $(BUILD)

@@ -100,10 +100,11 @@ set centre      [expr {$die_width / 2.0}]
 set halo_x [expr {16 * $site_width}]
 set halo_y [expr {2 * $row_height}]
 
-# North and south bands: eight rows between the core edge and the macro rows
+# North and south bands: ten rows between the core edge and the macro rows
 # hold the stream port registers beside their pins, and carry the port
-# wires along the edge to the gaps between macros.
-set band [expr {8 * $row_height}]
+# wires along the edge to the gaps between macros. At eight rows their
+# horizontal layers overflowed at the mouths of the gaps.
+set band [expr {10 * $row_height}]
 
 # Facing channel: two macros whose pin edges face each other share about 100
 # registers (7,000 um2, 17 um of rows at 60%) and about 300 wires that run
@@ -224,20 +225,38 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # nets of more than 32 pins are not followed. Channel cells go first in each
 # step, so that a gate as near to a BIST collar as to the BIST controller
 # stays beside the collar. Cells of the shared logic get no region.
+#
+# Within a channel, the compare rows with their position encoder and
+# readiness mask and the byte feed (label array) and the match control
+# (label root) start ahead of the rest, and root ahead of array. The
+# any-match tree is then cut about halfway, so that its upper levels follow
+# the control to the root. The feed sends each byte to every segment, so it
+# stays inside the block.
+set array_pattern {^channel\[([0-9]+)\]\.unit\.encoder\.(array|pos_encoder|readiness|feed)\.}
+set root_pattern  {^channel\[([0-9]+)\]\.unit\.encoder\.control\.}
+
 set owner [dict create]
-set frontier {}
-set shared_seeds {}
+set root_seeds    {}
+set array_seeds   {}
+set channel_seeds {}
+set shared_seeds  {}
 foreach inst [$block getInsts] {
     set name [path_of $inst]
-    if {[regexp $channel_pattern $name -> channel]} {
+    if {[regexp $root_pattern $name -> channel]} {
+        dict set owner $inst $channel.root
+        lappend root_seeds $inst
+    } elseif {[regexp $array_pattern $name -> channel]} {
+        dict set owner $inst $channel.array
+        lappend array_seeds $inst
+    } elseif {[regexp $channel_pattern $name -> channel]} {
         dict set owner $inst $channel
-        lappend frontier $inst
+        lappend channel_seeds $inst
     } elseif {![string match _* $name]} {
         dict set owner $inst shared
         lappend shared_seeds $inst
     }
 }
-set frontier [concat $frontier $shared_seeds]
+set frontier [concat $root_seeds $array_seeds $channel_seeds $shared_seeds]
 set followed [dict create]
 while {[llength $frontier]} {
     set next {}
@@ -265,31 +284,131 @@ while {[llength $frontier]} {
     set frontier [concat $next $next_shared]
 }
 
-# The shared logic sits outside both regions: the register block at the
-# west edge below the rebuild cluster, beside its pins, and the BIST
-# controller and flush exchange in a strip at the centre. Both are one gap
-# wide, which holds about 1,000 cells at half density.
-set register_top [expr {$index_y - $halo_y}]
-set boxes [dict create \
-    0 [list [list [expr {$core_left + $gap}] $core_bottom [expr {$centre - $gap / 2.0}] $core_top] \
-            [list $core_left $register_top [expr {$core_left + $gap}] $core_top]] \
-    1 [list [list [expr {$centre + $gap / 2.0}] $core_bottom $core_right $core_top]]]
-
-dict for {channel list} $boxes {
-    set region [odb::dbRegion_create $block channel_$channel]
-    $region setRegionType INCLUSIVE
-    foreach box $list {
-        lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
-        odb::dbBox_create $region $left $bottom $right $top
+# Cell area of each label, flops at the size of the scan flops that replace
+# them before placement
+set label_area [dict create]
+dict for {inst label} $owner {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set twin [[ord::get_db] findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    if {$twin ne "NULL"} {
+        set master $twin
     }
-    set members 0
-    dict for {inst label} $owner {
-        if {$label eq $channel} {
-            $region addInst $inst
-            incr members
+    if {![dict exists $label_area $label]} {
+        dict set label_area $label 0.0
+    }
+    dict set label_area $label [expr {[dict get $label_area $label] + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Match array block
+# ----------------------------------------------------------------------------
+# The match loop runs from a row's match flag through the any-match tree to
+# the root at the block's centre and back by the restart broadcast to every
+# row, so its wire is about the block's half perimeter. The block fills the
+# middle band between the FIFO macros, less a strip of rows along each pin
+# edge that keeps the capture registers and collars against their macros,
+# and is as wide as its cells need at the density below, from the centre
+# strip westwards. A square of the same area would be taller than the band.
+set array_density 0.75
+set pin_strip     [expr {6 * $row_height}]
+set root_density  0.35
+
+proc snap_up {value origin pitch} {
+    return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch}]
+}
+
+set array_area   [dict get $label_area 0.array]
+set root_area    [dict get $label_area 0.root]
+set array_bottom [snap_up [expr {$south_y + $tall + $halo_y + $pin_strip}] $core_bottom $row_height]
+set array_top    [snap_down [expr {$north_y - $halo_y - $pin_strip}] $core_bottom $row_height]
+set array_right  [snap_down [expr {$centre - $gap / 2.0}] $core_left $site_width]
+set array_width  [expr {($array_area + $root_area) / $array_density / ($array_top - $array_bottom)}]
+set array_left   [snap_down [expr {$array_right - $array_width}] $core_left $site_width]
+if {$array_left < $cluster_x + $wide + $halo_x} {
+    error "match array ([format %.0f $array_width] um wide) does not fit beside the rebuild cluster"
+}
+
+# Root: the match control and the upper any-match tree, at a third of full
+# density in a square at the block's centre, since all the tree's wires and
+# the restart broadcast meet there; at half density its edges overflowed at
+# global route.
+set root_side   [expr {sqrt($root_area / $root_density)}]
+set root_x      [expr {($array_left + $array_right) / 2.0}]
+set root_y      [expr {($array_bottom + $array_top) / 2.0}]
+set root_left   [snap_down [expr {$root_x - $root_side / 2.0}] $core_left $site_width]
+set root_right  [snap_up [expr {$root_x + $root_side / 2.0}] $core_left $site_width]
+set root_bottom [snap_down [expr {$root_y - $root_side / 2.0}] $core_bottom $row_height]
+set root_top    [snap_up [expr {$root_y + $root_side / 2.0}] $core_bottom $row_height]
+
+# box minus a box inside it, as up to four boxes
+proc cut_box {box hole} {
+    lassign $box left bottom right top
+    lassign $hole hole_left hole_bottom hole_right hole_top
+    set pieces {}
+    foreach piece [list \
+        [list $left $bottom $hole_left $top] \
+        [list $hole_right $bottom $right $top] \
+        [list $hole_left $bottom $hole_right $hole_bottom] \
+        [list $hole_left $hole_top $hole_right $top]] {
+        lassign $piece piece_left piece_bottom piece_right piece_top
+        if {$piece_right - $piece_left > 1e-6 && $piece_top - $piece_bottom > 1e-6} {
+            lappend pieces $piece
         }
     }
-    puts "floorplan: region channel_$channel holds $members cells"
+    return $pieces
+}
+
+proc mirror_box {box} {
+    lassign $box left bottom right top
+    return [list [expr {$::die_width - $right}] $bottom [expr {$::die_width - $left}] $top]
+}
+
+# ----------------------------------------------------------------------------
+# Region boxes
+# ----------------------------------------------------------------------------
+# The shared logic sits outside all regions: the register block at the
+# west edge below the rebuild cluster, beside its pins, and the BIST
+# controller and flush exchange in a strip at the centre. Both are one gap
+# wide, which holds about 1,000 cells at half density. Channel 1's boxes
+# mirror channel 0's.
+set register_top [expr {$index_y - $halo_y}]
+set half_box     [list [expr {$core_left + $gap}] $core_bottom [expr {$centre - $gap / 2.0}] $core_top]
+set register_box [list $core_left $register_top [expr {$core_left + $gap}] $core_top]
+set array_box    [list $array_left $array_bottom $array_right $array_top]
+set root_box     [list $root_left $root_bottom $root_right $root_top]
+
+set west_boxes [dict create \
+    channel [concat [cut_box $half_box $array_box] [list $register_box]] \
+    array   [cut_box $array_box $root_box] \
+    root    [list $root_box]]
+
+foreach channel {0 1} {
+    dict for {part list} $west_boxes {
+        set name [expr {$part eq "channel" ? "channel_$channel" : "channel_${channel}_$part"}]
+        set label [expr {$part eq "channel" ? $channel : "$channel.$part"}]
+        if {$channel == 1} {
+            if {$part eq "channel"} {
+                set list [cut_box [mirror_box $half_box] [mirror_box $array_box]]
+            } else {
+                set list [lmap box $list {mirror_box $box}]
+            }
+        }
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        foreach box $list {
+            lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+            odb::dbBox_create $region $left $bottom $right $top
+        }
+        set members 0
+        dict for {inst owner_label} $owner {
+            if {$owner_label eq $label} {
+                $region addInst $inst
+                incr members
+            }
+        }
+        puts "floorplan: region $name holds $members cells"
+    }
 }
 puts "floorplan: [llength [lsearch -all [dict values $owner] shared]] shared cells outside the regions"
 
@@ -297,9 +416,13 @@ puts "floorplan: [llength [lsearch -all [dict values $owner] shared]] shared cel
 # Pins
 # ----------------------------------------------------------------------------
 # Stream pins sit over their own macros, grouped by channel; channel 1's
-# groups mirror channel 0's. The rebuild pins sit over the gap beside the
-# rebuild cluster, which their wires go down, since the cluster reaches the
-# north edge. Shared pins are on the west edge.
+# groups mirror channel 0's. The record and output pins sit over the gap
+# between the two banks of their FIFO, which their wires go down to the pin
+# edges of the macros; spread over the whole row of macros, they were placed
+# at its outer end and drew the output port logic round the outer macro,
+# which overflowed the south band there. The rebuild pins sit over the gap
+# beside the rebuild cluster, which their wires go down, since the cluster
+# reaches the north edge. Shared pins are on the west edge.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -325,10 +448,11 @@ proc bits_of_channel {names channel} {
     return $kept
 }
 
+set bank_gap_middle [expr {([lindex $record_x 0] + $wide + [lindex $record_x 1]) / 2.0}]
 set stream_groups [dict create \
     rebuild [list top    [port_names {rbd_*}] [expr {$cluster_x + $wide}] [expr {$cluster_x + $wide + $cluster_gap}]] \
-    record  [list top    [port_names {rec_*}] [lindex $record_x 0] [expr {[lindex $record_x 1] + $wide}]] \
-    output  [list bottom [port_names {cmp_*}] [lindex $record_x 0] [expr {[lindex $record_x 1] + $wide}]]]
+    record  [list top    [port_names {rec_*}] [expr {$bank_gap_middle - 2 * $gap}] [expr {$bank_gap_middle + 2 * $gap}]] \
+    output  [list bottom [port_names {cmp_*}] [expr {$bank_gap_middle - 2 * $gap}] [expr {$bank_gap_middle + 2 * $gap}]]]
 
 foreach channel {0 1} {
     dict for {group spec} $stream_groups {
@@ -360,6 +484,12 @@ puts $report [format "%-22s %12.2f" "die height um"        $die_height]
 puts $report [format "%-22s %12.2f" "utilization pct"      [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-22s %12.2f" "halo x um"            $halo_x]
 puts $report [format "%-22s %12.2f" "halo y um"            $halo_y]
+puts $report [format "%-22s %12.2f" "array cell area um2"  [expr {$array_area + $root_area}]]
+puts $report [format "%-22s %12.2f" "array width um"       [expr {$array_right - $array_left}]]
+puts $report [format "%-22s %12.2f" "array height um"      [expr {$array_top - $array_bottom}]]
+puts $report [format "%-22s %12.2f" "array density pct"    [expr {100 * ($array_area + $root_area) / (($array_right - $array_left) * ($array_top - $array_bottom))}]]
+puts $report [format "%-22s %12.2f" "root side um"         [expr {$root_right - $root_left}]]
+puts $report [format "%-22s %12.2f %10.2f" "root centre um" $root_x $root_y]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y

@@ -74,13 +74,7 @@ proc join_regions {} {
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
-# Signals stay on Metal2 to Metal5; TopMetal1 holds the grid. Metal2 takes
-# the cells' pin access, so its capacity is cut most.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source [file join [file dirname [info script]] layers.tcl]
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -99,6 +93,203 @@ if {$env(PLACE_STEP) eq "global"} {
 }
 
 # ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# The regions hold global placement only. Cells that repairs add belong to no
+# region and are legalized outside every box, far from their nets, so with
+# the regions in place setup repair took its own buffering back. They are
+# dropped ahead of the repairs, and legalizing then keeps the placed cells
+# where they are.
+if {$env(PLACE_STEP) eq "detail"} {
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Restart broadcast
+# ----------------------------------------------------------------------------
+# The restart of each channel's match loop reaches every compare row in the
+# same cycle, so it is built here as a balanced tree from its gate at the
+# array's centre, in place of the buffers of synthesis: each level groups its
+# loads by halving their box along its longer side into groups of 8 at most,
+# the fanout limit, and drives each group from a buffer at its centre. Its
+# nets are kept from the repairs, which still size its buffers.
+set broadcast_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+set broadcast_fanout 8
+
+proc is_repeater {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# gate that most of the match flags' next-state gates reach through repeaters
+proc restart_root {channel} {
+    set count [dict create]
+    foreach inst [$::block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {![string match "channel\\\[$channel\\\].unit.encoder.array.*row.match\$*" $name]
+            || [$inst findITerm D] eq "NULL"} continue
+        set gate [[driver_of [[$inst findITerm D] getNet]] getInst]
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [driver_of [$iterm getNet]]
+            while {$driver ne "" && [is_repeater [$driver getInst]]} {
+                set input [lindex [lmap pin [[$driver getInst] getITerms] {
+                    expr {[$pin isInputSignal] ? $pin : [continue]}
+                }] 0]
+                set driver [driver_of [$input getNet]]
+            }
+            if {$driver ne ""} {
+                dict incr count [$driver getInst]
+            }
+        }
+    }
+    set best ""
+    dict for {gate rows} $count {
+        if {$best eq "" || $rows > [dict get $count $best]} {
+            set best $gate
+        }
+    }
+    return $best
+}
+
+# loads behind the repeaters of a net, as {iterm parity}, and the repeaters
+proc repeater_loads {net parity} {
+    set loads {}
+    set repeaters {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            set inverting [string match *inv* [[$inst getMaster] getName]]
+            lassign [repeater_loads [[output_of $inst] getNet] [expr {$parity ^ $inverting}]] more behind
+            lappend loads {*}$more
+            lappend repeaters $inst {*}$behind
+        } else {
+            lappend loads [list $iterm $parity]
+        }
+    }
+    return [list $loads $repeaters]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# items {x y iterm} in count groups of near-equal size
+proc split_groups {items count} {
+    if {$count <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set first  [expr {$count / 2}]
+    set cut    [expr {round(double([llength $items]) * $first / $count)}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                   [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc build_broadcast {driver loads prefix} {
+    set items [lmap iterm $loads {list {*}[centre_of [$iterm getInst]] $iterm}]
+    set level 0
+    while {[llength $items] > $::broadcast_fanout} {
+        set master [[ord::get_db] findMaster [lindex $::broadcast_sizes [expr {min($level, [llength $::broadcast_sizes] - 1)}]]]
+        set groups [split_groups $items [expr {([llength $items] + $::broadcast_fanout - 1) / $::broadcast_fanout}]]
+        set items {}
+        set index 0
+        foreach group $groups {
+            set name "${prefix}_${level}_$index"
+            set buffer [odb::dbInst_create $::block $master $name]
+            set net [odb::dbNet_create $::block $name]
+            set x [expr {round([tcl::mathfunc::mean {*}[lmap item $group {lindex $item 0}]])}]
+            set y [expr {round([tcl::mathfunc::mean {*}[lmap item $group {lindex $item 1}]])}]
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm X] connect $net
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend items [list $x $y [$buffer findITerm A]]
+            incr index
+        }
+        incr level
+    }
+    foreach item $items {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $driver
+    }
+    return $level
+}
+
+proc tcl::mathfunc::mean {args} {
+    return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+
+if {$env(PLACE_STEP) eq "detail"} {
+    foreach channel {0 1} {
+        set root [restart_root $channel]
+        set restart [[output_of $root] getNet]
+        lassign [repeater_loads $restart 0] loads repeaters
+        set old_nets [lmap inst $repeaters {[output_of $inst] getNet}]
+        foreach inst $repeaters {
+            odb::dbInst_destroy $inst
+        }
+
+        # Loads that take the restart inverted, as synthesis left them, get
+        # it from an inverter beside the root.
+        set true     [lmap load $loads {expr {[lindex $load 1] ? [continue] : [lindex $load 0]}}]
+        set inverted [lmap load $loads {expr {[lindex $load 1] ? [lindex $load 0] : [continue]}}]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_16] restart_${channel}_inverter]
+        set restart_inverted [odb::dbNet_create $block restart_${channel}_inverted]
+        lassign [centre_of $root] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        [$inverter findITerm A] connect $restart
+        [$inverter findITerm Y] connect $restart_inverted
+
+        set true_levels     [build_broadcast $restart $true restart_$channel]
+        set inverted_levels [build_broadcast $restart_inverted $inverted restart_${channel}_inverted]
+        foreach net [concat $restart [lsearch -all -inline -glob [lmap net [$block getNets] {
+            expr {[string match restart_${channel}_* [$net getName]] ? $net : [continue]}
+        }] *]] {
+            $net setDoNotTouch 1
+        }
+        foreach net $old_nets {
+            odb::dbNet_destroy $net
+        }
+        puts [format "place: channel %d restart from %s at (%.1f, %.1f) um, %d repeaters removed, %d loads in %d levels, %d inverted in %d" \
+            $channel [$root getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $repeaters] \
+            [llength $true] $true_levels [llength $inverted] $inverted_levels]
+    }
+    global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 if {$env(PLACE_STEP) eq "detail"} {
@@ -108,8 +299,13 @@ if {$env(PLACE_STEP) eq "detail"} {
     # alone reaches about 0.15 ns, because the reset and BIST nets cross the
     # 5 mm strip.
     repair_design -case_ports -max_wire_length 1000
-    join_regions
     detailed_placement
+
+    # setup repair on placement wires, ideal clocks
+    estimate_parasitics -placement
+    repair_timing -setup
+    detailed_placement
+    global_connect
     check_placement -verbose
 
     report_design_area

@@ -1,18 +1,37 @@
 # ----------------------------------------------------------------------------
-# report.tcl : slow-corner timing and congestion of a placed step
+# report.tcl : slow-corner timing and congestion of a saved stage
 # ----------------------------------------------------------------------------
 
 read_db $env(FLOW_IN).odb
 foreach lib $env(SLOW_LIBS) {
     read_liberty $lib
 }
-set mode $env(MODE)
-read_sdc $env(SDC_[string toupper $mode])
-source $env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-estimate_parasitics -placement
+set mode  $env(MODE)
+set stage $env(STAGE)
 
-set file  $env(REPORTS)/timing_$mode.txt
+source $env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layers.tcl]
+
+# Behind the tree the clocks are propagated, and port budgets count from the
+# tree's mean arrival as the constraints find it on the wires already
+# estimated, so they are read again once the wires are known. Global routes
+# are not kept in the database and are made again here with the stage's own
+# settings.
+set ::clock_tree_built [expr {$stage ne "place"}]
+set sdc $env(SDC_[string toupper $mode])
+estimate_parasitics -placement
+read_sdc $sdc
+if {$stage eq "groute"} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    read_sdc $sdc
+    set parasitics "global-route parasitics"
+} else {
+    set parasitics "placement parasitics"
+}
+set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+
+set file  $env(REPORTS)/timing_${stage}_$mode.txt
 set out   [open $file w]
 
 proc section {title} {
@@ -31,32 +50,52 @@ proc path_line {path_end} {
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-section "Mode $mode, slow corner, ideal clocks, placement parasitics"
-puts $out [format "%-24s %9.3f" "worst setup slack ns" [sta::worst_slack -max]]
-puts $out [format "%-24s %9.3f" "total negative slack ns" [sta::total_negative_slack -max]]
+section "Stage $stage, mode $mode, slow corner, $clocks, $parasitics"
+puts $out [format "%-28s %9.3f" "worst setup slack ns" [sta::worst_slack -max]]
+puts $out [format "%-28s %9.3f" "total negative slack ns" [sta::total_negative_slack -max]]
+puts $out [format "%-28s %9.3f" "worst hold slack ns" [sta::worst_slack -min]]
+puts $out [format "%-28s %9.3f" "total negative hold ns" [sta::total_negative_slack -min]]
 foreach clock [all_clocks] {
-    set slacks [lmap path_end [find_timing_paths -path_delay max -to $clock -group_path_count 1] {
-        get_property $path_end slack
-    }]
-    if {[llength $slacks]} {
-        puts $out [format "%-24s %9.3f" "worst to [get_name $clock] ns" [tcl::mathfunc::min {*}$slacks]]
+    foreach {delay label} {max setup min hold} {
+        set slacks [lmap path_end [find_timing_paths -path_delay $delay -to $clock -group_path_count 1] {
+            get_property $path_end slack
+        }]
+        if {[llength $slacks]} {
+            puts $out [format "%-28s %9.3f" "worst $label to [get_name $clock] ns" [tcl::mathfunc::min {*}$slacks]]
+        }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+if {$::clock_tree_built} {
+    section "Clock skew and latency"
+    close $out
+    report_clock_skew -setup -digits 3 >> $file
+    report_clock_skew -hold -digits 3 >> $file
+    report_clock_latency -digits 3 >> $file
+    set out [open $file a]
 }
 
 # ----------------------------------------------------------------------------
 # Match loop
 # ----------------------------------------------------------------------------
 # match flags of the compare rows, through the any-match reduction and the
-# restart broadcast back to themselves
+# restart broadcast back to themselves, worst paths of each channel
 set match_flags [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" *row.match*]
 section "Match loop ([llength $match_flags] flags)"
-foreach path_end [find_timing_paths -path_delay max -from $match_flags -to $match_flags -group_path_count 5] {
-    puts $out [path_line $path_end]
+foreach channel {0 1} {
+    set flags [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" "channel\\\[$channel\\\]*row.match*"]
+    foreach path_end [find_timing_paths -path_delay max -from $flags -to $flags -group_path_count 3] {
+        puts $out [path_line $path_end]
+    }
 }
 
 # ----------------------------------------------------------------------------
 # SRAM reads
 # ----------------------------------------------------------------------------
+# setup slack of the worst path through each port's read data
 section "SRAM read paths, worst through each macro port"
 set macros [lmap inst [[ord::get_db_block] getInsts] {
     expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
@@ -94,10 +133,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-if {$mode eq "func"} {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
-    global_route -allow_congestion -verbose -congestion_report_file $env(REPORTS)/congestion.rpt
+if {$mode eq "func" && $stage ne "groute"} {
+    global_route -allow_congestion -verbose -congestion_report_file $env(REPORTS)/congestion_$stage.rpt
 }

@@ -205,7 +205,7 @@ def next_link(net, end, loads, driver_of, components, scan_flops):
         for owner, pin in loads.get(current, []):
             if pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", components.get(owner, ("",))[0]):
                 output = driver_of.get((owner, "X")) or driver_of.get((owner, "Y"))
-                if output and output not in visited and len(visited) < 64:
+                if output and output not in visited and len(visited) < 4096:
                     visited.add(output)
                     queue.append(output)
     return None, None
@@ -256,10 +256,10 @@ def check_chains(layout, faults):
 
 def check_settings(flow_dir, faults):
     floorplan = Path(flow_dir, "floorplan.tcl").read_text()
-    place = Path(flow_dir, "place.tcl").read_text()
+    routing = Path(flow_dir, "layers.tcl").read_text()
     utilization = re.search(r"^set utilization\s+([\d.]+)", floorplan, re.M)
     aspect = re.search(r"^set aspect\s+([\d.]+)", floorplan, re.M)
-    layers = re.search(r"set_routing_layers -signal (\w+)-(\w+)", place)
+    layers = re.search(r"set_routing_layers -signal (\w+)-(\w+)", routing)
     if not (utilization and aspect and layers):
         faults.append("flow settings for utilization, aspect or signal layers not found")
         return

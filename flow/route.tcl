@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global route, detailed route, antennas and fill
+# ----------------------------------------------------------------------------
+
+read_db $env(FLOW_IN).odb
+foreach lib $env(SLOW_LIBS) {
+    read_liberty $lib
+}
+
+source $env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layers.tcl]
+
+# cells that repairs must not add
+set_dont_use {
+    sg13g2_sighold
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_dfrbp_2
+    sg13g2_sdfrbp_2
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+    sg13g2_antennanp
+}
+
+# Both modes behind the trees. Port budgets count from the tree's mean
+# arrival on the wires estimated when the constraints are read, so they are
+# read again on global-route wires.
+set ::clock_tree_built 1
+proc read_modes {} {
+    read_sdc -mode func  $::env(SDC_FUNC)
+    read_sdc -mode shift $::env(SDC_SHIFT)
+}
+estimate_parasitics -placement
+read_modes
+define_scene func_slow  -mode func  -liberty $env(SLOW_LIBS)
+define_scene shift_slow -mode shift -liberty $env(SLOW_LIBS)
+
+proc timing_line {label} {
+    puts [format "route: %-22s setup %7.3f (TNS %9.3f)  hold %7.3f (TNS %7.3f)" $label \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] \
+        [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+global_route -verbose -allow_congestion \
+    -congestion_report_file $env(REPORTS)/congestion_groute.rpt
+estimate_parasitics -global_routing
+read_modes
+timing_line "global route"
+
+# repair on global-route wires, hold with the same margin as at the tree
+if {$env(ROUTE_STEP) eq "global"} {
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental -verbose \
+        -congestion_report_file $env(REPORTS)/congestion_groute.rpt
+    estimate_parasitics -global_routing
+    timing_line "after repair"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+if {$env(ROUTE_STEP) eq "detail"} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_placement
+    check_placement -verbose
+    global_route -start_incremental
+    global_route -end_incremental
+
+    detailed_route -output_drc $env(REPORTS)/route_drc.rpt -verbose 1
+
+    # Decap cells break the kit's rule M1.b, so the rows get fill cells alone.
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+}
+
+write_db  $env(FLOW_OUT).odb
+write_def $env(FLOW_OUT).def
