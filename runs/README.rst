@@ -1,0 +1,60 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of layout runs and their records
+.. ----------------------------------------------------------------------------
+
+=====================================
+aldc_dre runs
+=====================================
+
+1 Run table
+===========
+
+Every run of the flow on the full design is listed in the following table.
+Slacks are at the slow corner (1.08 V, 125 C) in ns, in functional mode unless
+noted, with 5% derate and the locked uncertainty. Overflow is global-route
+overflow in tracks. Area is the design area with macros in um2. A dash marks a
+figure that the run did not report.
+
+====  ========  =======  ========  ======  ========  =====  ========  ====================================================
+Run   Stage     WNS      TNS       Hold    Overflow  DRC    Area      Change
+====  ========  =======  ========  ======  ========  =====  ========  ====================================================
+r0    place     -3.693   -2245.9   -       2197      -      4327628   First floorplan and placement, no timing repair
+r1    place     -3.139   -304.0    -       -         -      -         Array and root fences, restart tree by script,
+                                                                       repair_timing with the fences kept
+r2    place     -2.689   -1877.4   -       -         -      -         New cells joined regions by location
+r3    place     -9.095   -6123.0   -       -         -      -         Re-synthesized RTL; repair buffers outside fences
+r4    place     -0.784   -11.9     -       79        -      4242133   Fences hold global placement only, dropped before
+                                                                       repair
+r5    cts       -2.329   -276.2    +0.004  -         -      4475543   Tree with a 100 um buffer distance, macro clock pins
+                                                                       on the wrong clock
+r6    cts       +0.010   0.0       +0.016  -         -      4403707   No buffer distance, macro clock pins moved up their
+                                                                       branch until 0.4 ns ahead
+r6    groute    +0.139   0.0       +0.039  301       -      -         First global route
+r7    groute    +0.258   0.0       -0.041  36        -      -         Stream pins centred on the gap between their banks
+r8    groute    +0.053   0.0       +0.119  64        -      -         Root fence at 0.35 density, repair at global route
+r9    groute    +0.003   0.0       +0.139  20        -      -         North and south bands of 10 rows
+r10   place     +0.017   0.0       -       13        -      4284046   Restart tree nets protected; shift +0.088
+r10   cts       +0.039   0.0       +0.100  31        -      4396390   Constraints read after parasitics; shift +0.044
+r10   groute    +0.012   0.0       +0.122  26        -      -         Repair with incremental global route
+a1    place     +0.064   0.0       -       231       -      -         Ablation of r10 without array and root fences
+r11   cts       +0.052   0.0       +0.099  31        -      4394358   Macro clock lead against the earliest capture
+                                                                       register; shift +0.052
+r11   groute    +0.004   0.0       +0.117  26        -      -         Shift -0.060 at one BIST capture flop
+====  ========  =======  ========  ======  ========  =====  ========  ====================================================
+
+Synthesis of the full RTL gives 120,426 cells (16 macros, 27,405 registers,
+3.76 mm2 with macros) before scan, repair and the clock tree.
+
+2 Records
+=========
+
+The runs that decided something have a short record each.
+
+==================================  ==========================================================
+Record                              Decision
+==================================  ==========================================================
+``r00_synthesis.rst``               Cell count and the channel count
+``r04_match_loop.rst``              Fences for the match array and repair after placement
+``r11_sram_clocks.rst``             Early macro clocks for the SRAM read paths
+``r11_global_route.rst``            Pin placement and bands that took overflow from 2197 to 26
+==================================  ==========================================================
