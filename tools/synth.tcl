@@ -54,7 +54,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize
+# Inner stages guide the equivalence check and leave the netlist unchanged.
+if {[info exists env(SYNTH_STAGES)]} {
+    synthesize -stages $env(SYNTH_STAGES)
+} else {
+    synthesize
+}
 
 write_netlist $env(NETLIST)
 report_results             > $env(REPORTS)/synth_results.rpt
