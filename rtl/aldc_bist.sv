@@ -51,6 +51,11 @@ module aldc_bist #(
   // March C- takes 3,072 collar cycles
   localparam logic [11:0] RUN_LIMIT = 12'd4095;
 
+  // Done from the last run is seen until start has passed the channel stage
+  // and the collar's own stage and the cleared done has come back, four
+  // cycles into RUN. Two more are kept as margin.
+  localparam logic [11:0] DONE_VALID = 12'd6;
+
   localparam logic [15:0] PRESENT = 16'((32'd1 << (8 * CHANNELS)) - 32'd1);
 
   logic [2:0]  state;
@@ -163,7 +168,7 @@ module aldc_bist #(
         end
 
         RUN: begin
-          if ((run_count >= 12'd3 && all_done) || run_count == RUN_LIMIT) begin
+          if ((run_count >= DONE_VALID && all_done) || run_count == RUN_LIMIT) begin
             state       <= GATE;
             gate_enable <= 1'b0;
             timer       <= 4'd2;

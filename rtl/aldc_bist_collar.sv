@@ -25,21 +25,32 @@ module aldc_bist_collar #(
   logic [2:0]  element;
   logic [7:0]  count;
   logic        phase;
+  logic        start_stage;
   logic        running;
   logic        started;
   logic        expected;
   logic [1:0]  read_pipe;
   logic [1:0]  expect_pipe;
+  logic [WIDTH-1:0] read_capture;
 
   assign element = step[11:9];
   assign count   = step[8:1];
   assign phase   = step[0];
 
+  // Start arrives from the channel and is registered once more at the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_stage <= 1'b0;
+    end else begin
+      start_stage <= start;
+    end
+  end
+
   // The counter runs freely on the gated clock, so it needs no enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
-    end else if (start) begin
+    end else if (start_stage) begin
       step <= '0;
     end else begin
       step <= step + 12'd1;
@@ -50,7 +61,7 @@ module aldc_bist_collar #(
     if (!rst_n) begin
       running <= 1'b0;
       started <= 1'b0;
-    end else if (start) begin
+    end else if (start_stage) begin
       running <= 1'b1;
       started <= 1'b1;
     end else if (step == LAST_STEP) begin
@@ -65,6 +76,11 @@ module aldc_bist_collar #(
   assign address       = (element >= 3'd3) ? ~count : count;
   assign write_data    = {WIDTH{element[0]}};
   assign expected      = ~element[0];
+
+  // Read data capture at the macro pins
+  always_ff @(posedge clk) begin
+    read_capture <= read_data;
+  end
 
   // Compare two cycles after the macro samples the read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,11 +97,11 @@ module aldc_bist_collar #(
     if (!rst_n) begin
       fail <= 1'b0;
       done <= 1'b0;
-    end else if (start) begin
+    end else if (start_stage) begin
       fail <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (read_pipe[1] && (read_data != {WIDTH{expect_pipe[1]}})) begin
+      if (read_pipe[1] && (read_capture != {WIDTH{expect_pipe[1]}})) begin
         fail <= 1'b1;
       end
       if (started && !running && (read_pipe == 2'b00)) begin

@@ -44,6 +44,7 @@ module aldc_byte_feed (
   logic       record_final;
   logic       issue;
   logic [7:0] selected;
+  logic       position_low_full;
 
   // Output room, registered
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,19 +74,25 @@ module aldc_byte_feed (
   assign rec_take = issue & final_byte;
 
   // Word, record and position state
+  // The upper half of the position carries from a flag of a full lower half,
+  // which keeps the increment off a 32-bit carry chain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_index  <= 2'd0;
-      record_open <= 1'b0;
-      position    <= 32'd0;
+      byte_index        <= 2'd0;
+      record_open       <= 1'b0;
+      position          <= 32'd0;
+      position_low_full <= 1'b0;
     end else if (start) begin
-      byte_index  <= 2'd0;
-      record_open <= 1'b0;
-      position    <= start_position;
+      byte_index        <= 2'd0;
+      record_open       <= 1'b0;
+      position          <= start_position;
+      position_low_full <= start_position[15:0] == 16'hFFFF;
     end else if (issue) begin
-      byte_index  <= final_byte ? 2'd0 : byte_index + 2'd1;
-      record_open <= ~record_final;
-      position    <= position + 32'd1;
+      byte_index        <= final_byte ? 2'd0 : byte_index + 2'd1;
+      record_open       <= ~record_final;
+      position[15:0]    <= position[15:0] + 16'd1;
+      position[31:16]   <= position[31:16] + {15'd0, position_low_full};
+      position_low_full <= position[15:0] == 16'hFFFE;
     end
   end
 

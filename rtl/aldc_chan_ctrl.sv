@@ -292,6 +292,12 @@ module aldc_chan_ctrl (
   logic records_clk;
   logic index_count_clk;
 
+  // The upper halves carry from a flag of a full lower half, which keeps the
+  // increment off a 32-bit carry chain
+  logic bytes_in_low_full;
+  logic words_out_low_full;
+  logic records_low_full;
+
   aldc_clock_gate replay_gate (
     .clk         (clk),
     .enable      ((rebuild_done | rebuild_error) & (state == REBUILD)),
@@ -337,25 +343,34 @@ module aldc_chan_ctrl (
 
   always_ff @(posedge bytes_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bytes_in <= '0;
+      bytes_in          <= '0;
+      bytes_in_low_full <= 1'b0;
     end else begin
-      bytes_in <= bytes_in + 32'd1;
+      bytes_in[15:0]    <= bytes_in[15:0] + 16'd1;
+      bytes_in[31:16]   <= bytes_in[31:16] + {15'd0, bytes_in_low_full};
+      bytes_in_low_full <= bytes_in[15:0] == 16'hFFFE;
     end
   end
 
   always_ff @(posedge words_clk or negedge rst_n) begin
     if (!rst_n) begin
-      words_out <= '0;
+      words_out          <= '0;
+      words_out_low_full <= 1'b0;
     end else begin
-      words_out <= words_out + 32'd1;
+      words_out[15:0]    <= words_out[15:0] + 16'd1;
+      words_out[31:16]   <= words_out[31:16] + {15'd0, words_out_low_full};
+      words_out_low_full <= words_out[15:0] == 16'hFFFE;
     end
   end
 
   always_ff @(posedge records_clk or negedge rst_n) begin
     if (!rst_n) begin
-      records <= '0;
+      records          <= '0;
+      records_low_full <= 1'b0;
     end else begin
-      records <= records + 32'd1;
+      records[15:0]    <= records[15:0] + 16'd1;
+      records[31:16]   <= records[31:16] + {15'd0, records_low_full};
+      records_low_full <= records[15:0] == 16'hFFFE;
     end
   end
 

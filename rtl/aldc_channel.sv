@@ -32,9 +32,9 @@ module aldc_channel (
   // buffer-domain exchange
   input  logic        buf_flush,
   input  logic        buf_flush_start,
-  input  logic        buf_closed,
-  input  logic        buf_clear,
-  input  logic        buf_pointer_clear,
+  input  logic        buf_closed_next,
+  input  logic        buf_clear_next,
+  input  logic        buf_pointer_clear_next,
 
   // core-domain exchange
   input  logic        core_flush,
@@ -159,6 +159,38 @@ module aldc_channel (
   logic        rebuild_error;
   logic [4:0]  error_bits;
 
+  // BIST stage
+  logic        bist_en_stage;
+  logic        bist_start_stage;
+  logic [7:0]  collar_done;
+  logic [7:0]  collar_fail;
+
+  // Register read stage
+  logic [31:0] control_rdata;
+
+  // Buffer-side flush copies
+  logic        buf_closed;
+  logic        buf_clear;
+  logic        buf_pointer_clear;
+
+  // --------------------------------------------------------------------------
+  // Buffer-side flush copies
+  // --------------------------------------------------------------------------
+  // Each channel keeps its own copy of the closing and clearing flops of the
+  // exchange, with the same inputs and reset as the shared ones, so that they
+  // change in the same cycle and drive only this channel's ports and FIFOs.
+  always_ff @(posedge clk_buf or negedge buf_rst_n) begin
+    if (!buf_rst_n) begin
+      buf_closed        <= 1'b1;
+      buf_clear         <= 1'b1;
+      buf_pointer_clear <= 1'b0;
+    end else begin
+      buf_closed        <= buf_closed_next;
+      buf_clear         <= buf_clear_next;
+      buf_pointer_clear <= buf_pointer_clear_next;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Buffer-side ports
   // --------------------------------------------------------------------------
@@ -215,6 +247,35 @@ module aldc_channel (
   );
 
   // --------------------------------------------------------------------------
+  // BIST stage
+  // --------------------------------------------------------------------------
+  // Enable, start and the collars' results pass one register here, so that
+  // no BIST path runs from the shared logic to a macro in one cycle. The
+  // controller allows for the added round trip before it reads done.
+  always_ff @(posedge clk_core or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      bist_en_stage    <= 1'b0;
+      bist_start_stage <= 1'b0;
+      bist_done        <= '0;
+      bist_fail        <= '0;
+    end else begin
+      bist_en_stage    <= bist_en;
+      bist_start_stage <= bist_start;
+      bist_done        <= collar_done;
+      bist_fail        <= collar_fail;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register read stage
+  // --------------------------------------------------------------------------
+  // The word named by reg_word is registered here every cycle, and the
+  // register block takes it one cycle after the access executes.
+  always_ff @(posedge clk_core) begin
+    reg_rdata <= control_rdata;
+  end
+
+  // --------------------------------------------------------------------------
   // FIFOs
   // --------------------------------------------------------------------------
   aldc_async_fifo record_fifo (
@@ -237,10 +298,10 @@ module aldc_channel (
     .rd_empty         (rec_rd_empty),
     .bist_clk         (bist_clk),
     .bist_rst_n       (bist_rst_n),
-    .bist_en          (bist_en),
-    .bist_start       (bist_start),
-    .bist_done        (bist_done[1:0]),
-    .bist_fail        (bist_fail[1:0])
+    .bist_en          (bist_en_stage),
+    .bist_start       (bist_start_stage),
+    .bist_done        (collar_done[1:0]),
+    .bist_fail        (collar_fail[1:0])
   );
 
   aldc_async_fifo rebuild_fifo (
@@ -263,10 +324,10 @@ module aldc_channel (
     .rd_empty         (rbd_rd_empty),
     .bist_clk         (bist_clk),
     .bist_rst_n       (bist_rst_n),
-    .bist_en          (bist_en),
-    .bist_start       (bist_start),
-    .bist_done        (bist_done[3:2]),
-    .bist_fail        (bist_fail[3:2])
+    .bist_en          (bist_en_stage),
+    .bist_start       (bist_start_stage),
+    .bist_done        (collar_done[3:2]),
+    .bist_fail        (collar_fail[3:2])
   );
 
   aldc_async_fifo output_fifo (
@@ -289,10 +350,10 @@ module aldc_channel (
     .rd_empty         (out_rd_empty),
     .bist_clk         (bist_clk),
     .bist_rst_n       (bist_rst_n),
-    .bist_en          (bist_en),
-    .bist_start       (bist_start),
-    .bist_done        (bist_done[5:4]),
-    .bist_fail        (bist_fail[5:4])
+    .bist_en          (bist_en_stage),
+    .bist_start       (bist_start_stage),
+    .bist_done        (collar_done[5:4]),
+    .bist_fail        (collar_fail[5:4])
   );
 
   // --------------------------------------------------------------------------
@@ -402,7 +463,7 @@ module aldc_channel (
     .reg_write              (reg_write),
     .reg_word               (reg_word),
     .reg_wdata              (reg_wdata),
-    .reg_rdata              (reg_rdata),
+    .reg_rdata              (control_rdata),
     .irq_rebuild_done       (irq_rebuild_done),
     .irq_error              (irq_error),
     .irq_loss               (irq_loss),
@@ -502,10 +563,10 @@ module aldc_channel (
     .index_rdata      (index_rdata),
     .bist_clk         (bist_clk),
     .bist_rst_n       (bist_rst_n),
-    .bist_en          (bist_en),
-    .bist_start       (bist_start),
-    .bist_done        (bist_done[7:6]),
-    .bist_fail        (bist_fail[7:6])
+    .bist_en          (bist_en_stage),
+    .bist_start       (bist_start_stage),
+    .bist_done        (collar_done[7:6]),
+    .bist_fail        (collar_fail[7:6])
   );
 
 endmodule

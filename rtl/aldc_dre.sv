@@ -77,8 +77,9 @@ module aldc_dre #(
   logic                   buf_settled;
   logic                   buf_flush_start;
   logic                   buf_closed;
-  logic                   buf_clear;
-  logic                   buf_pointer_clear;
+  logic                   buf_closed_next;
+  logic                   buf_clear_next;
+  logic                   buf_pointer_clear_next;
 
   // BIST
   logic                   bist_active;
@@ -201,8 +202,6 @@ module aldc_dre #(
       buf_settled         <= 1'b0;
       buf_flush_start     <= 1'b0;
       buf_closed          <= 1'b1;
-      buf_clear           <= 1'b1;
-      buf_pointer_clear   <= 1'b0;
       bist_stop_ack       <= 1'b0;
     end else begin
       if (core_ack_seen) begin
@@ -215,13 +214,16 @@ module aldc_dre #(
       core_request_before <= core_request_seen;
       buf_busy            <= buf_request | core_ack_seen | core_request_seen | buf_ack;
       buf_flush_start     <= core_request_seen & ~core_request_before & buf_settled;
-      buf_closed          <= buf_request | core_ack_seen | core_request_seen | buf_ack
-                           | bist_stop_seen | bist_clear_seen | bist_stop_ack;
-      buf_clear           <= buf_request | core_ack_seen | core_request_seen | buf_ack | bist_clear_seen;
-      buf_pointer_clear   <= core_ack_seen | core_request_seen | buf_ack | bist_clear_seen;
+      buf_closed          <= buf_closed_next;
       bist_stop_ack       <= buf_closed & (bist_stop_seen | bist_clear_seen);
     end
   end
+
+  // Each channel registers these in its own copies
+  assign buf_closed_next        = buf_request | core_ack_seen | core_request_seen | buf_ack
+                                | bist_stop_seen | bist_clear_seen | bist_stop_ack;
+  assign buf_clear_next         = buf_request | core_ack_seen | core_request_seen | buf_ack | bist_clear_seen;
+  assign buf_pointer_clear_next = core_ack_seen | core_request_seen | buf_ack | bist_clear_seen;
 
   // --------------------------------------------------------------------------
   // Registers and BIST
@@ -297,56 +299,56 @@ module aldc_dre #(
   // --------------------------------------------------------------------------
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
     aldc_channel unit (
-      .clk_core           (clk_core),
-      .clk_buf            (clk_buf),
-      .core_rst_n         (core_rst_n),
-      .buf_rst_n          (buf_rst_n),
-      .test_mode          (test_mode),
-      .rec_valid          (rec_valid[c]),
-      .rec_ready          (rec_ready[c]),
-      .rec_data           (rec_data[32*c +: 32]),
-      .rec_last           (rec_last[c]),
-      .rec_bytes          (rec_bytes[2*c +: 2]),
-      .rbd_valid          (rbd_valid[c]),
-      .rbd_ready          (rbd_ready[c]),
-      .rbd_data           (rbd_data[32*c +: 32]),
-      .rbd_last           (rbd_last[c]),
-      .cmp_valid          (cmp_valid[c]),
-      .cmp_ready          (cmp_ready[c]),
-      .cmp_data           (cmp_data[32*c +: 32]),
-      .cmp_last           (cmp_last[c]),
-      .cmp_abort          (cmp_abort[c]),
-      .buf_flush          (buf_busy),
-      .buf_flush_start    (buf_flush_start),
-      .buf_closed         (buf_closed),
-      .buf_clear          (buf_clear),
-      .buf_pointer_clear  (buf_pointer_clear),
-      .core_flush         (core_busy),
-      .core_flush_start   (core_flush_start),
-      .core_clear         (core_clear),
-      .core_pointer_clear (core_pointer_clear),
-      .bist_active        (bist_active),
-      .bist_mask_all      (bist_mask_all),
-      .quiet              (channel_quiet[c]),
-      .bist_clk           (bist_clk),
-      .bist_rst_n         (core_rst_n),
-      .bist_en            (bist_en),
-      .bist_start         (bist_start),
-      .bist_done          (macro_done[8*c +: 8]),
-      .bist_fail          (macro_fail[8*c +: 8]),
-      .reg_write          (chan_write[c]),
-      .reg_word           (chan_word),
-      .reg_wdata          (chan_wdata),
-      .reg_rdata          (chan_rdata[32*c +: 32]),
-      .index_req          (index_req[c]),
-      .index_wr           (index_wr),
-      .index_addr         (index_addr),
-      .index_wdata        (index_wdata),
-      .index_ack          (index_ack[c]),
-      .index_rdata        (index_rdata[16*c +: 16]),
-      .irq_rebuild_done   (irq_rebuild_done[c]),
-      .irq_error          (irq_error[c]),
-      .irq_loss           (irq_loss[c])
+      .clk_core               (clk_core),
+      .clk_buf                (clk_buf),
+      .core_rst_n             (core_rst_n),
+      .buf_rst_n              (buf_rst_n),
+      .test_mode              (test_mode),
+      .rec_valid              (rec_valid[c]),
+      .rec_ready              (rec_ready[c]),
+      .rec_data               (rec_data[32*c +: 32]),
+      .rec_last               (rec_last[c]),
+      .rec_bytes              (rec_bytes[2*c +: 2]),
+      .rbd_valid              (rbd_valid[c]),
+      .rbd_ready              (rbd_ready[c]),
+      .rbd_data               (rbd_data[32*c +: 32]),
+      .rbd_last               (rbd_last[c]),
+      .cmp_valid              (cmp_valid[c]),
+      .cmp_ready              (cmp_ready[c]),
+      .cmp_data               (cmp_data[32*c +: 32]),
+      .cmp_last               (cmp_last[c]),
+      .cmp_abort              (cmp_abort[c]),
+      .buf_flush              (buf_busy),
+      .buf_flush_start        (buf_flush_start),
+      .buf_closed_next        (buf_closed_next),
+      .buf_clear_next         (buf_clear_next),
+      .buf_pointer_clear_next (buf_pointer_clear_next),
+      .core_flush             (core_busy),
+      .core_flush_start       (core_flush_start),
+      .core_clear             (core_clear),
+      .core_pointer_clear     (core_pointer_clear),
+      .bist_active            (bist_active),
+      .bist_mask_all          (bist_mask_all),
+      .quiet                  (channel_quiet[c]),
+      .bist_clk               (bist_clk),
+      .bist_rst_n             (core_rst_n),
+      .bist_en                (bist_en),
+      .bist_start             (bist_start),
+      .bist_done              (macro_done[8*c +: 8]),
+      .bist_fail              (macro_fail[8*c +: 8]),
+      .reg_write              (chan_write[c]),
+      .reg_word               (chan_word),
+      .reg_wdata              (chan_wdata),
+      .reg_rdata              (chan_rdata[32*c +: 32]),
+      .index_req              (index_req[c]),
+      .index_wr               (index_wr),
+      .index_addr             (index_addr),
+      .index_wdata            (index_wdata),
+      .index_ack              (index_ack[c]),
+      .index_rdata            (index_rdata[16*c +: 16]),
+      .irq_rebuild_done       (irq_rebuild_done[c]),
+      .irq_error              (irq_error[c]),
+      .irq_loss               (irq_loss[c])
     );
   end
 

@@ -209,6 +209,8 @@ module aldc_rebuild_decoder (
   logic [8:0]  expand_count;
   logic [31:0] position;
   logic [31:0] record_bytes;
+  logic        position_low_full;
+  logic        record_bytes_low_full;
   logic        expand_free;
   logic        expand_load;
   logic        control_take;
@@ -654,13 +656,12 @@ module aldc_rebuild_decoder (
     .gated_clk   (clock_buffer)
   );
 
+  // Entry loads and parses never meet, so the late parse decision selects last
   always_ff @(posedge clock_buffer) begin
-    if (entry_load) begin
+    if (parse_fire) begin
+      buffer <= parsed_end ? kept_word : parse_data;
+    end else if (entry_load) begin
       buffer <= {next_data, 32'h0000_0000};
-    end else if (parse_fire & parsed_end) begin
-      buffer <= kept_word;
-    end else if (parse_fire) begin
-      buffer <= parse_data;
     end else begin
       buffer <= merged;
     end
@@ -866,19 +867,30 @@ module aldc_rebuild_decoder (
     end
   end
 
-  // Positions of the replay and of the record
+  // Positions of the replay and of the record. The upper halves carry from
+  // registered flags of a full lower half, which keeps the compare off the
+  // increment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position     <= 32'd0;
-      record_bytes <= 32'd0;
+      position              <= 32'd0;
+      record_bytes          <= 32'd0;
+      position_low_full     <= 1'b0;
+      record_bytes_low_full <= 1'b0;
     end else if (launch) begin
-      position     <= 32'd0;
-      record_bytes <= 32'd0;
+      position              <= 32'd0;
+      record_bytes          <= 32'd0;
+      position_low_full     <= 1'b0;
+      record_bytes_low_full <= 1'b0;
     end else if (issue) begin
-      position     <= count_up(position);
-      record_bytes <= count_up(record_bytes);
+      position[15:0]        <= position[15:0] + 16'd1;
+      position[31:16]       <= position[31:16] + {15'd0, position_low_full};
+      position_low_full     <= position[15:0] == 16'hFFFE;
+      record_bytes[15:0]    <= record_bytes[15:0] + 16'd1;
+      record_bytes[31:16]   <= record_bytes[31:16] + {15'd0, record_bytes_low_full};
+      record_bytes_low_full <= record_bytes[15:0] == 16'hFFFE;
     end else if (control_take) begin
-      record_bytes <= 32'd0;
+      record_bytes          <= 32'd0;
+      record_bytes_low_full <= 1'b0;
     end
   end
 

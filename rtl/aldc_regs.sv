@@ -105,6 +105,7 @@ module aldc_regs #(
   logic [15:0]         window_rdata;
   logic                rdata_load;
   logic [31:0]         rdata_next;
+  logic                channel_read;
 
   // --------------------------------------------------------------------------
   // Pin registers
@@ -236,15 +237,26 @@ module aldc_regs #(
     end
   end
 
-  assign rdata_load = (executing & (select_index == '0 | bist_active)) | index_done;
+  // A channel word comes from the channel's read stage a cycle after EXECUTE,
+  // at the latest together with reg_ack
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_read <= 1'b0;
+    end else begin
+      channel_read <= executing & ~wr_pin & (select_channel != '0);
+    end
+  end
+
+  assign rdata_load = (executing & (select_index == '0 | bist_active) & ~(~wr_pin & (select_channel != '0)))
+                    | index_done | channel_read;
 
   always_comb begin
-    if (index_done && !wr_pin) begin
+    if (channel_read) begin
+      rdata_next = channel_rdata;
+    end else if (index_done && !wr_pin) begin
       rdata_next = {16'd0, window_rdata};
     end else if (executing && !wr_pin && select_global) begin
       rdata_next = global_rdata;
-    end else if (executing && !wr_pin && select_channel != '0) begin
-      rdata_next = channel_rdata;
     end else begin
       rdata_next = 32'd0;
     end
@@ -353,11 +365,17 @@ module aldc_regs #(
     .gated_clk   (write_count_clk)
   );
 
+  // The upper half carries from a flag of a full lower half
+  logic write_count_low_full;
+
   always_ff @(posedge write_count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_count <= '0;
+      write_count          <= '0;
+      write_count_low_full <= 1'b0;
     end else begin
-      write_count <= write_count + 32'd1;
+      write_count[15:0]    <= write_count[15:0] + 16'd1;
+      write_count[31:16]   <= write_count[31:16] + {15'd0, write_count_low_full};
+      write_count_low_full <= write_count[15:0] == 16'hFFFE;
     end
   end
 

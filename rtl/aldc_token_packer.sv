@@ -237,9 +237,10 @@ module aldc_token_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    queue_room : assert (count_next <= 3'(DEPTH));
-  end
+  // Flops start random in simulation, so the check is off during reset
+  /* verilator lint_off SYNCASYNCNET */
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n) count_next <= 3'(DEPTH));
+  /* verilator lint_on SYNCASYNCNET */
 
   // --------------------------------------------------------------------------
   // Output register
