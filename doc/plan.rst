@@ -250,6 +250,19 @@ does not see BIST reads. Before ``*_BIST_EN`` rises, each clk_buf port is stoppe
 by request and acknowledge across the synchronizers, and it stays stopped until
 one cycle after ``*_BIST_EN`` falls.
 
+BIST control and results cross the strip through register stages, so that no
+BIST path spans more than about a quarter of the die in one cycle. Each channel
+registers the enable and start on their way to its collars and every collar's
+done and fail on the way back, and each collar registers start once more beside
+its macro. At the macro the BIST clock starts three clean cycles after
+``*_BIST_EN`` rises and stops four cycles before it falls. The controller waits
+six cycles in its run state before it reads done, since the stages delay it.
+
+The register block reads a channel register one cycle after the request,
+because each channel registers its selected read word every cycle. Counters of
+32 bits are split into two halves, with the upper half counting on a registered
+carry from the lower.
+
 6 Verification
 ==============
 
