@@ -5,10 +5,17 @@
 include = "signoff/aldc_dre.limits.toml"
 design  = "design.json"
 
+# Tool time-outs scaled for about 148,000 placed cells
+patience = 3
+
+# Layout folder under build/; -D layout=NAME signs off a frozen copy
+[vars]
+layout = "aldc_dre"
+
 [files]
-synth = "build/aldc_dre/synth.v"
-def   = "build/aldc_dre/final.def"
-gds   = "build/aldc_dre/final.gds"
+synth = "build/$layout/synth.v"
+def   = "build/$layout/final.def"
+gds   = "build/$layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -38,3 +45,82 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The chip's TopMetal2 straps land on the block's tap straps at x = (2k + 1) / 10
+# of the 5112 um die width, VDD 10 um west and VSS 10 um east; each rail is fed
+# at points every 50 um along its five tap straps and nowhere else.
+[power]
+mode = "func"
+sources.VDD = [
+    ["TopMetal1", 501.2, 25.0], ["TopMetal1", 501.2, 75.0], ["TopMetal1", 501.2, 125.0], ["TopMetal1", 501.2, 175.0],
+    ["TopMetal1", 501.2, 225.0], ["TopMetal1", 501.2, 275.0], ["TopMetal1", 501.2, 325.0], ["TopMetal1", 501.2, 375.0],
+    ["TopMetal1", 501.2, 425.0], ["TopMetal1", 501.2, 475.0], ["TopMetal1", 501.2, 525.0], ["TopMetal1", 501.2, 575.0],
+    ["TopMetal1", 501.2, 625.0], ["TopMetal1", 501.2, 675.0], ["TopMetal1", 501.2, 725.0], ["TopMetal1", 501.2, 775.0],
+    ["TopMetal1", 501.2, 825.0], ["TopMetal1", 501.2, 875.0], ["TopMetal1", 501.2, 925.0], ["TopMetal1", 501.2, 975.0],
+    ["TopMetal1", 501.2, 1025.0], ["TopMetal1", 501.2, 1075.0], ["TopMetal1", 501.2, 1125.0], ["TopMetal1", 501.2, 1175.0],
+    ["TopMetal1", 501.2, 1225.0], ["TopMetal1", 501.2, 1275.0], ["TopMetal1", 1523.6, 25.0], ["TopMetal1", 1523.6, 75.0],
+    ["TopMetal1", 1523.6, 125.0], ["TopMetal1", 1523.6, 175.0], ["TopMetal1", 1523.6, 225.0], ["TopMetal1", 1523.6, 275.0],
+    ["TopMetal1", 1523.6, 325.0], ["TopMetal1", 1523.6, 375.0], ["TopMetal1", 1523.6, 425.0], ["TopMetal1", 1523.6, 475.0],
+    ["TopMetal1", 1523.6, 525.0], ["TopMetal1", 1523.6, 575.0], ["TopMetal1", 1523.6, 625.0], ["TopMetal1", 1523.6, 675.0],
+    ["TopMetal1", 1523.6, 725.0], ["TopMetal1", 1523.6, 775.0], ["TopMetal1", 1523.6, 825.0], ["TopMetal1", 1523.6, 875.0],
+    ["TopMetal1", 1523.6, 925.0], ["TopMetal1", 1523.6, 975.0], ["TopMetal1", 1523.6, 1025.0], ["TopMetal1", 1523.6, 1075.0],
+    ["TopMetal1", 1523.6, 1125.0], ["TopMetal1", 1523.6, 1175.0], ["TopMetal1", 1523.6, 1225.0], ["TopMetal1", 1523.6, 1275.0],
+    ["TopMetal1", 2546.0, 25.0], ["TopMetal1", 2546.0, 75.0], ["TopMetal1", 2546.0, 125.0], ["TopMetal1", 2546.0, 175.0],
+    ["TopMetal1", 2546.0, 225.0], ["TopMetal1", 2546.0, 275.0], ["TopMetal1", 2546.0, 325.0], ["TopMetal1", 2546.0, 375.0],
+    ["TopMetal1", 2546.0, 425.0], ["TopMetal1", 2546.0, 475.0], ["TopMetal1", 2546.0, 525.0], ["TopMetal1", 2546.0, 575.0],
+    ["TopMetal1", 2546.0, 625.0], ["TopMetal1", 2546.0, 675.0], ["TopMetal1", 2546.0, 725.0], ["TopMetal1", 2546.0, 775.0],
+    ["TopMetal1", 2546.0, 825.0], ["TopMetal1", 2546.0, 875.0], ["TopMetal1", 2546.0, 925.0], ["TopMetal1", 2546.0, 975.0],
+    ["TopMetal1", 2546.0, 1025.0], ["TopMetal1", 2546.0, 1075.0], ["TopMetal1", 2546.0, 1125.0], ["TopMetal1", 2546.0, 1175.0],
+    ["TopMetal1", 2546.0, 1225.0], ["TopMetal1", 2546.0, 1275.0], ["TopMetal1", 3568.4, 25.0], ["TopMetal1", 3568.4, 75.0],
+    ["TopMetal1", 3568.4, 125.0], ["TopMetal1", 3568.4, 175.0], ["TopMetal1", 3568.4, 225.0], ["TopMetal1", 3568.4, 275.0],
+    ["TopMetal1", 3568.4, 325.0], ["TopMetal1", 3568.4, 375.0], ["TopMetal1", 3568.4, 425.0], ["TopMetal1", 3568.4, 475.0],
+    ["TopMetal1", 3568.4, 525.0], ["TopMetal1", 3568.4, 575.0], ["TopMetal1", 3568.4, 625.0], ["TopMetal1", 3568.4, 675.0],
+    ["TopMetal1", 3568.4, 725.0], ["TopMetal1", 3568.4, 775.0], ["TopMetal1", 3568.4, 825.0], ["TopMetal1", 3568.4, 875.0],
+    ["TopMetal1", 3568.4, 925.0], ["TopMetal1", 3568.4, 975.0], ["TopMetal1", 3568.4, 1025.0], ["TopMetal1", 3568.4, 1075.0],
+    ["TopMetal1", 3568.4, 1125.0], ["TopMetal1", 3568.4, 1175.0], ["TopMetal1", 3568.4, 1225.0], ["TopMetal1", 3568.4, 1275.0],
+    ["TopMetal1", 4590.8, 25.0], ["TopMetal1", 4590.8, 75.0], ["TopMetal1", 4590.8, 125.0], ["TopMetal1", 4590.8, 175.0],
+    ["TopMetal1", 4590.8, 225.0], ["TopMetal1", 4590.8, 275.0], ["TopMetal1", 4590.8, 325.0], ["TopMetal1", 4590.8, 375.0],
+    ["TopMetal1", 4590.8, 425.0], ["TopMetal1", 4590.8, 475.0], ["TopMetal1", 4590.8, 525.0], ["TopMetal1", 4590.8, 575.0],
+    ["TopMetal1", 4590.8, 625.0], ["TopMetal1", 4590.8, 675.0], ["TopMetal1", 4590.8, 725.0], ["TopMetal1", 4590.8, 775.0],
+    ["TopMetal1", 4590.8, 825.0], ["TopMetal1", 4590.8, 875.0], ["TopMetal1", 4590.8, 925.0], ["TopMetal1", 4590.8, 975.0],
+    ["TopMetal1", 4590.8, 1025.0], ["TopMetal1", 4590.8, 1075.0], ["TopMetal1", 4590.8, 1125.0], ["TopMetal1", 4590.8, 1175.0],
+    ["TopMetal1", 4590.8, 1225.0], ["TopMetal1", 4590.8, 1275.0],
+]
+sources.VSS = [
+    ["TopMetal1", 521.2, 25.0], ["TopMetal1", 521.2, 75.0], ["TopMetal1", 521.2, 125.0], ["TopMetal1", 521.2, 175.0],
+    ["TopMetal1", 521.2, 225.0], ["TopMetal1", 521.2, 275.0], ["TopMetal1", 521.2, 325.0], ["TopMetal1", 521.2, 375.0],
+    ["TopMetal1", 521.2, 425.0], ["TopMetal1", 521.2, 475.0], ["TopMetal1", 521.2, 525.0], ["TopMetal1", 521.2, 575.0],
+    ["TopMetal1", 521.2, 625.0], ["TopMetal1", 521.2, 675.0], ["TopMetal1", 521.2, 725.0], ["TopMetal1", 521.2, 775.0],
+    ["TopMetal1", 521.2, 825.0], ["TopMetal1", 521.2, 875.0], ["TopMetal1", 521.2, 925.0], ["TopMetal1", 521.2, 975.0],
+    ["TopMetal1", 521.2, 1025.0], ["TopMetal1", 521.2, 1075.0], ["TopMetal1", 521.2, 1125.0], ["TopMetal1", 521.2, 1175.0],
+    ["TopMetal1", 521.2, 1225.0], ["TopMetal1", 521.2, 1275.0], ["TopMetal1", 1543.6, 25.0], ["TopMetal1", 1543.6, 75.0],
+    ["TopMetal1", 1543.6, 125.0], ["TopMetal1", 1543.6, 175.0], ["TopMetal1", 1543.6, 225.0], ["TopMetal1", 1543.6, 275.0],
+    ["TopMetal1", 1543.6, 325.0], ["TopMetal1", 1543.6, 375.0], ["TopMetal1", 1543.6, 425.0], ["TopMetal1", 1543.6, 475.0],
+    ["TopMetal1", 1543.6, 525.0], ["TopMetal1", 1543.6, 575.0], ["TopMetal1", 1543.6, 625.0], ["TopMetal1", 1543.6, 675.0],
+    ["TopMetal1", 1543.6, 725.0], ["TopMetal1", 1543.6, 775.0], ["TopMetal1", 1543.6, 825.0], ["TopMetal1", 1543.6, 875.0],
+    ["TopMetal1", 1543.6, 925.0], ["TopMetal1", 1543.6, 975.0], ["TopMetal1", 1543.6, 1025.0], ["TopMetal1", 1543.6, 1075.0],
+    ["TopMetal1", 1543.6, 1125.0], ["TopMetal1", 1543.6, 1175.0], ["TopMetal1", 1543.6, 1225.0], ["TopMetal1", 1543.6, 1275.0],
+    ["TopMetal1", 2566.0, 25.0], ["TopMetal1", 2566.0, 75.0], ["TopMetal1", 2566.0, 125.0], ["TopMetal1", 2566.0, 175.0],
+    ["TopMetal1", 2566.0, 225.0], ["TopMetal1", 2566.0, 275.0], ["TopMetal1", 2566.0, 325.0], ["TopMetal1", 2566.0, 375.0],
+    ["TopMetal1", 2566.0, 425.0], ["TopMetal1", 2566.0, 475.0], ["TopMetal1", 2566.0, 525.0], ["TopMetal1", 2566.0, 575.0],
+    ["TopMetal1", 2566.0, 625.0], ["TopMetal1", 2566.0, 675.0], ["TopMetal1", 2566.0, 725.0], ["TopMetal1", 2566.0, 775.0],
+    ["TopMetal1", 2566.0, 825.0], ["TopMetal1", 2566.0, 875.0], ["TopMetal1", 2566.0, 925.0], ["TopMetal1", 2566.0, 975.0],
+    ["TopMetal1", 2566.0, 1025.0], ["TopMetal1", 2566.0, 1075.0], ["TopMetal1", 2566.0, 1125.0], ["TopMetal1", 2566.0, 1175.0],
+    ["TopMetal1", 2566.0, 1225.0], ["TopMetal1", 2566.0, 1275.0], ["TopMetal1", 3588.4, 25.0], ["TopMetal1", 3588.4, 75.0],
+    ["TopMetal1", 3588.4, 125.0], ["TopMetal1", 3588.4, 175.0], ["TopMetal1", 3588.4, 225.0], ["TopMetal1", 3588.4, 275.0],
+    ["TopMetal1", 3588.4, 325.0], ["TopMetal1", 3588.4, 375.0], ["TopMetal1", 3588.4, 425.0], ["TopMetal1", 3588.4, 475.0],
+    ["TopMetal1", 3588.4, 525.0], ["TopMetal1", 3588.4, 575.0], ["TopMetal1", 3588.4, 625.0], ["TopMetal1", 3588.4, 675.0],
+    ["TopMetal1", 3588.4, 725.0], ["TopMetal1", 3588.4, 775.0], ["TopMetal1", 3588.4, 825.0], ["TopMetal1", 3588.4, 875.0],
+    ["TopMetal1", 3588.4, 925.0], ["TopMetal1", 3588.4, 975.0], ["TopMetal1", 3588.4, 1025.0], ["TopMetal1", 3588.4, 1075.0],
+    ["TopMetal1", 3588.4, 1125.0], ["TopMetal1", 3588.4, 1175.0], ["TopMetal1", 3588.4, 1225.0], ["TopMetal1", 3588.4, 1275.0],
+    ["TopMetal1", 4610.8, 25.0], ["TopMetal1", 4610.8, 75.0], ["TopMetal1", 4610.8, 125.0], ["TopMetal1", 4610.8, 175.0],
+    ["TopMetal1", 4610.8, 225.0], ["TopMetal1", 4610.8, 275.0], ["TopMetal1", 4610.8, 325.0], ["TopMetal1", 4610.8, 375.0],
+    ["TopMetal1", 4610.8, 425.0], ["TopMetal1", 4610.8, 475.0], ["TopMetal1", 4610.8, 525.0], ["TopMetal1", 4610.8, 575.0],
+    ["TopMetal1", 4610.8, 625.0], ["TopMetal1", 4610.8, 675.0], ["TopMetal1", 4610.8, 725.0], ["TopMetal1", 4610.8, 775.0],
+    ["TopMetal1", 4610.8, 825.0], ["TopMetal1", 4610.8, 875.0], ["TopMetal1", 4610.8, 925.0], ["TopMetal1", 4610.8, 975.0],
+    ["TopMetal1", 4610.8, 1025.0], ["TopMetal1", 4610.8, 1075.0], ["TopMetal1", 4610.8, 1125.0], ["TopMetal1", 4610.8, 1175.0],
+    ["TopMetal1", 4610.8, 1225.0], ["TopMetal1", 4610.8, 1275.0],
+]
