@@ -25,6 +25,9 @@ CELL_LEF   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SLOW_LIBS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+GDS_FILES  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map
 
 SDC_FUNC  := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
@@ -52,7 +55,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts groute route picture clean
+.PHONY: FORCE synth floorplan place cts groute route gds picture clean
 .PRECIOUS: $(BUILD)/report_%.sum
 .SECONDEXPANSION:
 
@@ -64,7 +67,8 @@ floorplan: $(BUILD)/3_grid.odb
 place:     $(BUILD)/6_place.odb $(REPORTS)/timing_place_func.txt $(REPORTS)/timing_place_shift.txt
 cts:       $(BUILD)/7_cts.odb $(REPORTS)/timing_cts_func.txt $(REPORTS)/timing_cts_shift.txt
 groute:    $(BUILD)/8_groute.odb $(REPORTS)/timing_groute_func.txt $(REPORTS)/timing_groute_shift.txt
-route:     $(BUILD)/final.def
+route:     $(BUILD)/final.def $(BUILD)/final.odb $(REPORTS)/timing_route_func.txt $(REPORTS)/timing_route_shift.txt
+gds:       $(BUILD)/final.gds
 picture:   runs/layout_place.png
 
 $(BUILD)/synth.sum: FORCE
@@ -92,7 +96,7 @@ $(BUILD)/3_grid.odb: $(BUILD)/3_grid.sum
 	$(call run_router,flow/pdn.tcl,$(BUILD)/2_scan,$(basename $@),3_grid)
 
 $(BUILD)/4_global.sum: $(BUILD)/3_grid.odb FORCE
-	$(call stamp,$@,$(BUILD)/3_grid.odb flow/place.tcl flow/layers.tcl $(SDC_FILES))
+	$(call stamp,$@,$(BUILD)/3_grid.odb flow/place.tcl flow/capture.tcl flow/layers.tcl $(SDC_FILES))
 
 $(BUILD)/4_global.odb: $(BUILD)/4_global.sum
 	$(call run_router,flow/place.tcl,$(BUILD)/3_grid,$(basename $@),4_global,PLACE_STEP=global)
@@ -130,6 +134,18 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.sum
 $(BUILD)/final.def: $(BUILD)/9_route.odb
 	cp $(BUILD)/9_route.def $@
 
+$(BUILD)/final.odb: $(BUILD)/9_route.odb
+	cp $< $@
+
+$(BUILD)/gds.sum: $(BUILD)/final.def FORCE
+	$(call stamp,$@,$(BUILD)/final.def flow/stream.py $(LAYER_MAP) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES))
+
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	taskset -c $(CPUS) $(PYTHON) flow/stream.py --def $(BUILD)/final.def --map $(LAYER_MAP) --out $@ \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	    > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -137,6 +153,7 @@ $(BUILD)/final.def: $(BUILD)/9_route.odb
 STAGE_DB_place  := $(BUILD)/6_place
 STAGE_DB_cts    := $(BUILD)/7_cts
 STAGE_DB_groute := $(BUILD)/8_groute
+STAGE_DB_route  := $(BUILD)/9_route
 stage_of = $(word 1,$(subst _, ,$(1)))
 mode_of  = $(word 2,$(subst _, ,$(1)))
 

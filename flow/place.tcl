@@ -86,6 +86,8 @@ if {$env(PLACE_STEP) eq "global"} {
     repair_tie_fanout sg13g2_tielo/L_LO
     join_regions
 
+    source [file join [file dirname [info script]] capture.tcl]
+
     # Buffers made inside placement would join no region and crowd the shared
     # strips, so placement only weights nets by timing, and repair_design
     # buffers afterwards.

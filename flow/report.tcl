@@ -26,6 +26,10 @@ if {$stage eq "groute"} {
     estimate_parasitics -global_routing
     read_sdc $sdc
     set parasitics "global-route parasitics"
+} elseif {$stage eq "route"} {
+    extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+    read_sdc $sdc
+    set parasitics "extracted parasitics"
 } else {
     set parasitics "placement parasitics"
 }
@@ -133,6 +137,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-if {$mode eq "func" && $stage ne "groute"} {
+if {$mode eq "func" && $stage in {place cts}} {
     global_route -allow_congestion -verbose -congestion_report_file $env(REPORTS)/congestion_$stage.rpt
 }

@@ -65,14 +65,17 @@ if {$env(ROUTE_STEP) eq "global"} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# Diodes are added on the global routes, and the router bridges what is left.
+# The diode cell is named because the repairs above must not use it.
 if {$env(ROUTE_STEP) eq "detail"} {
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas sg13g2_antennanp -ratio_margin 30
     detailed_placement
     check_placement -verbose
     global_route -start_incremental
     global_route -end_incremental
 
-    detailed_route -output_drc $env(REPORTS)/route_drc.rpt -verbose 1
+    detailed_route -output_drc $env(REPORTS)/route_drc.rpt -drc_report_iter_step 4 -verbose 1
+    check_antennas -report_file $env(REPORTS)/route_antennas.rpt
 
     # Decap cells break the kit's rule M1.b, so the rows get fill cells alone.
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
