@@ -172,3 +172,9 @@ runs/layout_place.png: $(BUILD)/6_place.odb flow/picture.py
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Equivalence and CI
+# ----------------------------------------------------------------------------
+include tools/equivalence.mk
+include ci.mk

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# ci.mk : model, bench, flow checks and the CI sequence
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/aldc_dre.toml
+PYTHON3        := python3
+
+.PHONY: ci test-model bench mutants early check-floorplan check-flow check-layout model signoff
+
+# ----------------------------------------------------------------------------
+# Model and bench
+# ----------------------------------------------------------------------------
+test-model:
+	$(PYTHON3) -m unittest discover -s model/tests -t model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+
+model:
+	$(MAKE) -f formal/model.mk model
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+check-floorplan: place
+	$(PYTHON3) scripts/check_floorplan.py
+
+check-flow: route
+	$(PYTHON3) scripts/check_flow.py --reports $(REPORTS) --stage route
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def --out build/signoff_early
+
+# Illegal macros, unconnected supplies, unrouted nets and router rules on the
+# routed layout.
+check-layout: route
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing --out build/signoff_layout
+
+# ----------------------------------------------------------------------------
+# Sequences
+# ----------------------------------------------------------------------------
+ci: test-model bench early check-floorplan check-flow check-layout equivalence
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
