@@ -56,8 +56,6 @@
   "bench": {
     "top": "aldc_dre_tb",
     "files": [
-      "tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv",
-      "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
       "tb/aldc_tb_pkg.sv",
       "tb/aldc_dre_tb.sv",
       "tb/aldc_tb_channel.sv",
@@ -68,10 +66,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 120,
     "plusargs": [
       "+test=smoke",
-      "+test=workload"
+      "+test=registers",
+      "+test=framing",
+      "+test=workload",
+      "+test=append",
+      "+test=reset_core",
+      "+test=reset_buf",
+      "+test=bist",
+      "+test=long",
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,11 +31,22 @@ sdc  = ["constraints/aldc_dre_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The project's own behavioural models, so that a planted fault reaches them
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# A stuck bit in the two-port model, which the BIST run must report
+[[fault]]
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench"
 
 # ----------------------------------------------------------------------------
 # Scan
