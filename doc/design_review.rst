@@ -13,7 +13,8 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row below is a fault that was shown with a failing case,
 the fix that the specification now carries, and the test or run that covers
 it. DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come
-from a second review of the amended plan. A cover marked "open" has no test or
+from a second review of the amended plan, DR-18 to DR-23 from the Murphi models,
+and DR-24 and DR-25 from the testbench. A cover marked "open" has no test or
 run yet.
 
 The faults are listed in the following table.
@@ -36,7 +37,7 @@ The faults are listed in the following table.
        at position 0 when R is below 1,024. Every segment is masked at an
        access point and an append. The decoder flags a copy from before the
        access point.
-     - open
+     - Bench ``+test=append`` (R = 0, 1, 3, 100, 300, 1023, 1024) and ``+test=long`` (R = 2049, 5000); refill Murphi model; model tests
    * - DR-2
      - The decoder writes byte j on port A while a copy at distance 1,024 or 5
        reads the same word on port B. The kit model returns the old word,
@@ -45,20 +46,20 @@ The faults are listed in the following table.
      - Port B never reads a word in the cycle port A writes it. Sources in the
        word in progress or in flight are served from registers. The wrapper
        asserts the rule.
-     - open
+     - Bench ``+test=long`` (runs, periods 1 to 8 and 1024); wrapper assertion and X-on-collision SRAM model in every run
    * - DR-3
      - A 5-byte record followed by a 3-byte record. A 32-bit FIFO entry had no
        room for the framing bits, so records were joined.
      - high
      - Each stream FIFO is 256 x 64 over two macros, with the framing in bank 1.
-     - open
+     - Bench ``+test=framing``
    * - DR-4
      - ``cmp_ready`` registered at its pin loses or repeats a word after a
        one-cycle gap, and a registered ``reg_req`` repeats a write.
      - high
      - ``cmp_ready`` drives the output register's load enable. Input FIFOs
        keep room for two words in flight. The register port is four-phase.
-     - open
+     - Bench ``+test=framing`` (ready gaps) and ``+test=registers`` (WRITE_COUNT)
    * - DR-5
      - ``rst_core_n`` alone in mid-record. The channel resumed on the record's
        tail, and nothing recorded the loss.
@@ -66,14 +67,14 @@ The faults are listed in the following table.
      - Synchronous flush by request and acknowledge, drop to the next last
        word, abort word, sticky LOSS, channel IDLE until a new access point or
        append.
-     - open
+     - Bench ``+test=reset_core`` (fails, listed in ``signoff/pending``) and ``+test=reset_buf``
    * - DR-6
      - An 8-byte appended record, then a new rebuild while refill still runs.
        Decoder and refill both need shadow port B.
      - high
      - Refill stops when a rebuild or abort starts, and the rebuild is held
        until it has stopped.
-     - open
+     - Bench ``+test=append``; command Murphi model
    * - DR-7
      - BIST started with words in the FIFOs. Port A kept writing after
        ``A_BIST_EN`` rose, and the pointers still counted erased words.
@@ -81,56 +82,56 @@ The faults are listed in the following table.
      - BIST is refused unless every channel is idle and empty. clk_buf ports
        are stopped by request and acknowledge. Pointers reset and rows masked
        after BIST. Index access during BIST ends with an error bit.
-     - open
+     - Bench ``+test=bist``; planted stuck bit ``tests/faults/bist_stuck_bit.patch``
    * - DR-8
      - A record of 65,536 bytes does not fit a 16-bit length, and 128 such
        records need 22-bit offsets.
      - medium
      - Four index words per entry (32-bit offset and length), 64 entries as a
        ring refilled during the replay.
-     - open
+     - Bench ``+test=long`` (65,536-byte record, 72 records through the ring)
    * - DR-9
      - A power average over the whole run lies about a tenth below the stated
        peak, and a rate over the whole run includes replay time.
      - medium
      - The workload appends on both channels together and marks the peak
        window. The rate counts encoding cycles only.
-     - open
+     - Bench ``+test=workload``
    * - DR-10
      - A macro turned by 90 degrees has its Metal4 supply stripes parallel to
        Metal5, and two turned macros do not fit the strip height.
      - medium
      - No macro is turned. The rebuild cluster is stacked. Metal5 straps of
        each net lie over each supply band.
-     - open
+     - ``scripts/check_floorplan.py``; sign-off macros and grid on run r12 (pass)
    * - DR-11
      - 6.451 - 0.2 - 5.60 - 0.31 leaves 0.35 ns for an SRAM read, not 0.6, and
        BIST reads are not timed at all.
      - low
      - Read data is registered at the pin edge with the macro clocked early.
        The collar compares two cycles after the read.
-     - open
+     - Runs r11 and r12: every SRAM read +0.526 ns or more after routing
    * - DR-12
      - A replay that ends at R = 2049 writes whole shadow words, so positions
        1025 to 1027 are replaced by stale bytes, and refill copies them.
      - high
      - The decoder writes each byte through the macro's bit mask and serves
        copies from registers only for bytes already decoded.
-     - open
+     - Bench ``+test=long`` (R = 2049); model test
    * - DR-13
      - R = 1040. The thermometer over the append segment exposed rows 0 to 15,
        which still hold old bytes, before refill reached them.
      - high
      - In the append segment the thermometer starts at R mod 32, and the rows
        below become valid only when refill has written them.
-     - open
+     - Bench ``+test=long`` (R = 1040) and ``+test=append`` (stale-byte bait)
    * - DR-14
      - The power window opened with every row masked, so its average lay well
        below the load of most rows toggling.
      - medium
      - Appends of R of 1,024 or more, and a window over the last 16 cycles in
        which both channels refill.
-     - open
+     - Bench ``+test=workload`` peak window
    * - DR-15
      - A reset while an input port stood at a record boundary dropped the next
        complete record.
@@ -138,13 +139,13 @@ The faults are listed in the following table.
      - Each input port keeps an in-record flag and drops only the tail of a
        partly taken record. After ``rst_buf_n`` the buffer manager restarts at a
        record boundary.
-     - open
+     - Bench ``+test=reset_core`` and ``+test=reset_buf`` at a record boundary
    * - DR-16
      - After a reset cut a token across a word boundary, the abort code was
        read as the tail of a literal and a valid copy.
      - medium
      - ``cmp_abort`` marks the closing word, which is sent after every flush.
-     - open
+     - Bench ``+test=reset_core`` and ``+test=reset_buf`` (abort word, ``cmp_abort``)
    * - DR-17
      - R = 4096 with no appended data: refill never met a stop event and held
        the next rebuild. R = 1001: refill stopped at its first word.
@@ -152,4 +153,63 @@ The faults are listed in the following table.
      - Refill stops after min(R, 1,024) positions or at a word whose four rows
        the encoder has all written, and writes only the remaining rows of a
        partly written word.
-     - open
+     - Bench ``+test=append`` (R = 4096 with nothing appended, R = 1001 with records waiting)
+   * - DR-18
+     - Model check: an access point left ``append_low_done`` set, so rows of an
+       old append segment stayed valid.
+     - high
+     - An access point, an abort and the end of BIST clear the append segment.
+       The RTL already did so.
+     - Refill Murphi model; bench test of the model's trace open
+   * - DR-19
+     - Model check: refill reads in flight landed after refill stopped and
+       marked a segment ready with stale rows.
+     - high
+     - Stopping refill drops its reads in flight. The RTL already did so.
+     - Refill Murphi model; bench test of the model's trace open
+   * - DR-20
+     - Model check: BIST checked for traffic before the ports had stopped, and
+       a second START saw a stale acknowledge.
+     - medium
+     - Stop, then check, then refuse and reopen. START is refused while the
+       acknowledge is seen. Both are in the RTL.
+     - Command Murphi model; bench ``+test=bist``
+   * - DR-21
+     - Model check: an APPEND after ABORT or an error met a decoder still
+       dropping the old stream, and an owed stream outlived a reset.
+     - medium
+     - The rebuild waits for the drop. Replay streams pair in order with
+       accepted APPENDs, and the buffer manager sends owed streams whole.
+     - Command Murphi model; bench ``+test=errors``
+   * - DR-22
+     - Model check: a reset of one domain moved the FIFO Gray pointers under
+       the running domain, which read a word never written.
+     - high
+     - Pointers have no asynchronous reset and are cleared by the flush
+       exchange.
+     - Command Murphi model; bench ``+test=reset_core`` and ``+test=reset_buf``
+   * - DR-23
+     - Model check: LOSS was decided from a lagging copy of the channel state,
+       so an ACCESS_POINT followed at once by ``rst_core_n`` set no LOSS.
+     - medium
+     - State held through the reset, LOSS decided once after the flush request.
+     - Command Murphi model; bench test of the trace open
+   * - DR-24
+     - The running domain sees the other domain's reset through a
+       synchronizer, so its ports can take words for up to three clk_buf
+       cycles after ``rst_core_n`` asserts. The requirement that no port accepts
+       a transfer while the logic behind it is in reset is met only after that
+       window.
+     - medium
+     - None without an asynchronous clear of running logic, which the plan
+       forbids. Words taken in the window are counted in LOSS.
+     - Bench ``+test=reset_core`` (the window, which the RTL exceeded by one
+       edge)
+   * - DR-25
+     - The 2,232 gated row clocks make the RTL simulate at about 1,000
+       clk_core cycles a second, so the ten bench runs take about 117 s against
+       the 40 s budget, and mutants cannot run in CI.
+     - medium
+     - None yet. Gating the rows by segment, or by enables that synthesis
+       turns into clock gates, would cut the simulator's clock domains.
+     - Bench run times in ``tb/README.rst``; listed in ``signoff/pending``
