@@ -6,6 +6,7 @@ module aldc_stream_in (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        closed,
+  input  logic        closing,
   input  logic        flush,
 
   // port
@@ -53,12 +54,14 @@ module aldc_stream_in (
 
   assign taken = valid_pin & ready_sent;
 
-  // Ready leaves room for the word in the pin register and one on the wires
+  // Ready leaves room for the word in the pin register and one on the wires.
+  // It falls on the exchange's closing term ahead of the closed copy, so that
+  // the port shuts by the third edge after the other domain's reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= ~closed & (wr_free > 9'd2);
+      in_ready <= ~closed & ~closing & (wr_free > 9'd2);
     end
   end
 

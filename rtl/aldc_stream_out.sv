@@ -8,6 +8,7 @@ module aldc_stream_out (
   input  logic        test_mode,
   input  logic        flush,
   input  logic        stop,
+  input  logic        stopping,
 
   // FIFO read side
   input  logic        rd_valid,
@@ -36,6 +37,7 @@ module aldc_stream_out (
   logic        read_index;
   logic [1:0]  count;
   logic        abort_pending;
+  logic        halted;
   logic        load;
   logic        offer;
   logic        pop;
@@ -63,10 +65,14 @@ module aldc_stream_out (
     assign entry[i] = stored;
   end
 
+  // Valid falls on the exchange's stopping term ahead of the stop copy, so
+  // that the port shuts by the third edge after the other domain's reset
+  assign halted    = stop | stopping;
+
   // cmp_ready reaches only the load enable and the buffer's read side
   assign load      = out_ready | ~out_valid;
-  assign offer     = ~stop & (abort_pending | (count != 2'd0));
-  assign pop       = load & ~stop & ~abort_pending & (count != 2'd0);
+  assign offer     = ~halted & (abort_pending | (count != 2'd0));
+  assign pop       = load & ~halted & ~abort_pending & (count != 2'd0);
   assign next_word = abort_pending ? ABORT_WORD : entry[read_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,10 +96,10 @@ module aldc_stream_out (
         read_index <= ~read_index;
       end
       count <= count + {1'b0, rd_take} - {1'b0, pop};
-      if (load && !stop) begin
+      if (load && !halted) begin
         abort_pending <= 1'b0;
       end
-      if (load) begin
+      if (load || stopping) begin
         out_valid <= offer;
       end
     end
