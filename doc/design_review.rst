@@ -67,7 +67,7 @@ The faults are listed in the following table.
      - Synchronous flush by request and acknowledge, drop to the next last
        word, abort word, sticky LOSS, channel IDLE until a new access point or
        append.
-     - Bench ``+test=reset_core`` (fails, listed in ``signoff/pending``) and ``+test=reset_buf``
+     - Bench ``+test=reset_core`` and ``+test=reset_buf``
    * - DR-6
      - An 8-byte appended record, then a new rebuild while refill still runs.
        Decoder and refill both need shadow port B.
@@ -203,13 +203,14 @@ The faults are listed in the following table.
      - medium
      - None without an asynchronous clear of running logic, which the plan
        forbids. Words taken in the window are counted in LOSS.
-     - Bench ``+test=reset_core`` (the window, which the RTL exceeded by one
-       edge)
+     - Bench ``+test=reset_core``, which failed while the ports closed one edge
+       late, and passes since the pin registers take the close level directly
    * - DR-25
-     - The 2,232 gated row clocks make the RTL simulate at about 1,000
-       clk_core cycles a second, so the ten bench runs take about 117 s against
-       the 40 s budget, and mutants cannot run in CI.
-     - medium
-     - None yet. Gating the rows by segment, or by enables that synthesis
-       turns into clock gates, would cut the simulator's clock domains.
-     - Bench run times in ``tb/README.rst``; listed in ``signoff/pending``
+     - With the kit's gate-level clock-gate model, whose latch is a primitive,
+       the 2,232 gated row clocks made the RTL simulate at about 1,000
+       clk_core cycles a second, and the ten bench runs took about 117 s
+       against the 40 s budget.
+     - low
+     - None needed in the design. The sign-off bench uses a clock-gate model
+       built from the Liberty, with which the ten runs take 23 s.
+     - Bench run of the sign-off command (90 s with the build)
