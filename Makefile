@@ -25,6 +25,11 @@ CELL_LEF   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SLOW_LIBS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TYP_LIBS   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+FAST_LIBS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 GDS_FILES  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map
@@ -37,7 +42,7 @@ NETLIST := $(BUILD)/synth.v
 REPORTS := $(BUILD)/reports
 PYTHON  := $(or $(PYTHON_EXE),python3)
 
-export TOP CHANNELS THREADS CPUS RTL_DIR RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS
+export TOP CHANNELS THREADS CPUS RTL_DIR RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS TYP_LIBS FAST_LIBS
 export SDC_FUNC SDC_SHIFT NETLIST REPORTS
 
 include tools/tools.mk
@@ -114,19 +119,19 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.sum
 	$(call run_router,flow/place.tcl,$(BUILD)/5_stitch,$(basename $@),6_place,PLACE_STEP=detail)
 
 $(BUILD)/7_cts.sum: $(BUILD)/6_place.odb FORCE
-	$(call stamp,$@,$(BUILD)/6_place.odb flow/cts.tcl flow/layers.tcl $(SDC_FILES))
+	$(call stamp,$@,$(BUILD)/6_place.odb flow/cts.tcl flow/layers.tcl $(SDC_FILES) $(FAST_LIBS))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.sum
 	$(call run_router,flow/cts.tcl,$(BUILD)/6_place,$(basename $@),7_cts)
 
 $(BUILD)/8_groute.sum: $(BUILD)/7_cts.odb FORCE
-	$(call stamp,$@,$(BUILD)/7_cts.odb flow/route.tcl flow/layers.tcl $(SDC_FILES))
+	$(call stamp,$@,$(BUILD)/7_cts.odb flow/route.tcl flow/layers.tcl $(SDC_FILES) $(FAST_LIBS))
 
 $(BUILD)/8_groute.odb: $(BUILD)/8_groute.sum
 	$(call run_router,flow/route.tcl,$(BUILD)/7_cts,$(basename $@),8_groute,ROUTE_STEP=global)
 
 $(BUILD)/9_route.sum: $(BUILD)/8_groute.odb FORCE
-	$(call stamp,$@,$(BUILD)/8_groute.odb flow/route.tcl flow/layers.tcl $(SDC_FILES))
+	$(call stamp,$@,$(BUILD)/8_groute.odb flow/route.tcl flow/layers.tcl $(SDC_FILES) $(FAST_LIBS))
 
 $(BUILD)/9_route.odb: $(BUILD)/9_route.sum
 	$(call run_router,flow/route.tcl,$(BUILD)/8_groute,$(basename $@),9_route,ROUTE_STEP=detail)
@@ -158,7 +163,7 @@ stage_of = $(word 1,$(subst _, ,$(1)))
 mode_of  = $(word 2,$(subst _, ,$(1)))
 
 $(BUILD)/report_%.sum: $$(STAGE_DB_$$(call stage_of,$$*)).odb FORCE
-	$(call stamp,$@,$< flow/report.tcl flow/layers.tcl $(SDC_FILES))
+	$(call stamp,$@,$< flow/report.tcl flow/layers.tcl $(SDC_FILES) $(TYP_LIBS) $(FAST_LIBS))
 
 $(REPORTS)/timing_%.txt: $(BUILD)/report_%.sum
 	$(call run_router,flow/report.tcl,$(STAGE_DB_$(call stage_of,$*)),,report_$*,STAGE=$(call stage_of,$*) MODE=$(call mode_of,$*))

@@ -122,15 +122,23 @@ puts "cts: $moved macro clock pins moved up their trees"
 # Repair, both modes
 # ----------------------------------------------------------------------------
 # Port budgets count from the tree's mean arrival once it exists, so the
-# constraints are read again, each mode as a scene of its own.
+# constraints are read again, each mode as a scene of its own at the slow
+# and the fast corner. The fast views are read only here, since the last
+# library read sets the delays of a session without scenes.
+foreach lib $env(FAST_LIBS) {
+    read_liberty $lib
+}
 read_sdc -mode func  $env(SDC_FUNC)
 read_sdc -mode shift $env(SDC_SHIFT)
 define_scene func_slow  -mode func  -liberty $env(SLOW_LIBS)
+define_scene func_fast  -mode func  -liberty $env(FAST_LIBS)
 define_scene shift_slow -mode shift -liberty $env(SLOW_LIBS)
+define_scene shift_fast -mode shift -liberty $env(FAST_LIBS)
 
 estimate_parasitics -placement
 repair_timing -setup
-# Hold into IHP's SRAMs needs a margin of 0.1 ns.
+# Hold into IHP's SRAMs needs a margin of 0.1 ns. The estimates read fast
+# hold about 0.02 ns better than sign-off's own extraction with min RC.
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -88,6 +88,52 @@ if {$env(PLACE_STEP) eq "global"} {
 
     source [file join [file dirname [info script]] capture.tcl]
 
+    # Reset synchronizers: both stages of each go FIRM into the row nearest
+    # their reset pin, from the core's west edge inwards. Left to global
+    # placement, the second stages landed at the east end, 5 mm from the
+    # reset pins that also clear them.
+    foreach {port sync} {rst_core_n core_reset_sync rst_buf_n buf_reset_sync} {
+        set pin_box [[$block findBTerm $port] getBBox]
+        set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set level   ""
+        dict for {candidate segments} $row_levels {
+            set distance [expr {abs($candidate + $row_height / 2 - $pin_y)}]
+            if {$level eq "" || $distance < $nearest} {
+                set level   $candidate
+                set nearest $distance
+            }
+        }
+        lassign [lindex [lsort -integer -index 0 [dict get $row_levels $level]] 0] left right origin pitch orientation
+
+        set stages [lsort -dictionary [lmap inst [$block getInsts] {
+            expr {[string match "$sync.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? [$inst getName] : [continue]}
+        }]]
+        if {![llength $stages]} {
+            error "place: no registers of $sync"
+        }
+        foreach stage $stages {
+            set register [$block findInst $stage]
+            set reserve [expr {[[$register getMaster] getWidth] + $capture_gap * $pitch}]
+            set x [snap $left $origin $pitch ceil]
+            set taken [expr {[dict exists $occupied $level] ? [dict get $occupied $level] : {}}]
+            foreach interval [lsort -integer -index 0 $taken] {
+                lassign $interval low high
+                if {$x < $high && $low < $x + $reserve} {
+                    set x [snap $high $origin $pitch ceil]
+                }
+            }
+            if {$x + $reserve > $right} {
+                error "place: no free site beside $port for [$register getName]"
+            }
+            dict lappend occupied $level [list $x [expr {$x + $reserve}]]
+            $register setOrient $orientation
+            $register setLocation $x $level
+            $register setPlacementStatus FIRM
+            puts [format "place: %-40s at (%.2f, %.2f) um, pin %s at y %.2f um" [$register getName] \
+                [expr {double($x) / $dbu}] [expr {double($level) / $dbu}] $port [expr {double($pin_y) / $dbu}]]
+        }
+    }
+
     # Buffers made inside placement would join no region and crowd the shared
     # strips, so placement only weights nets by timing, and repair_design
     # buffers afterwards.
@@ -116,7 +162,9 @@ if {$env(PLACE_STEP) eq "detail"} {
 # array's centre, in place of the buffers of synthesis: each level groups its
 # loads by halving their box along its longer side into groups of 8 at most,
 # the fanout limit, and drives each group from a buffer at its centre. Its
-# nets are kept from the repairs, which still size its buffers.
+# nets are kept from the repairs, which still size its buffers. Buffers and
+# nets take different prefixes (restart_buffer_, restart_net_), because a
+# netlist with a cell and a wire of one name cannot be read back.
 set broadcast_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 set broadcast_fanout 8
 
@@ -222,9 +270,8 @@ proc build_broadcast {driver loads prefix} {
         set items {}
         set index 0
         foreach group $groups {
-            set name "${prefix}_${level}_$index"
-            set buffer [odb::dbInst_create $::block $master $name]
-            set net [odb::dbNet_create $::block $name]
+            set buffer [odb::dbInst_create $::block $master restart_buffer_${prefix}_${level}_$index]
+            set net [odb::dbNet_create $::block restart_net_${prefix}_${level}_$index]
             set x [expr {round([tcl::mathfunc::mean {*}[lmap item $group {lindex $item 0}]])}]
             set y [expr {round([tcl::mathfunc::mean {*}[lmap item $group {lindex $item 1}]])}]
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -266,19 +313,19 @@ if {$env(PLACE_STEP) eq "detail"} {
         # it from an inverter beside the root.
         set true     [lmap load $loads {expr {[lindex $load 1] ? [continue] : [lindex $load 0]}}]
         set inverted [lmap load $loads {expr {[lindex $load 1] ? [lindex $load 0] : [continue]}}]
-        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_16] restart_${channel}_inverter]
-        set restart_inverted [odb::dbNet_create $block restart_${channel}_inverted]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_16] restart_inverter_$channel]
+        set restart_inverted [odb::dbNet_create $block restart_net_${channel}_inverted]
         lassign [centre_of $root] x y
         $inverter setLocation $x $y
         $inverter setPlacementStatus PLACED
         [$inverter findITerm A] connect $restart
         [$inverter findITerm Y] connect $restart_inverted
 
-        set true_levels     [build_broadcast $restart $true restart_$channel]
-        set inverted_levels [build_broadcast $restart_inverted $inverted restart_${channel}_inverted]
-        foreach net [concat $restart [lsearch -all -inline -glob [lmap net [$block getNets] {
-            expr {[string match restart_${channel}_* [$net getName]] ? $net : [continue]}
-        }] *]] {
+        set true_levels     [build_broadcast $restart $true $channel]
+        set inverted_levels [build_broadcast $restart_inverted $inverted ${channel}_inverted]
+        foreach net [concat $restart [lmap net [$block getNets] {
+            expr {[string match restart_net_${channel}_* [$net getName]] ? $net : [continue]}
+        }]] {
             $net setDoNotTouch 1
         }
         foreach net $old_nets {
@@ -295,6 +342,11 @@ if {$env(PLACE_STEP) eq "detail"} {
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 if {$env(PLACE_STEP) eq "detail"} {
+    # Port buffers: every port that switches meets a buffer first, as
+    # sign-off requires. Ports held by case analysis (scan_en, test_mode)
+    # and the clocks are left out, the former get trees from repair_design.
+    buffer_ports -inputs -outputs
+
     estimate_parasitics -placement
     # -case_ports: scan_en and test_mode, held by case analysis in this mode,
     # still get their buffer trees. Wires are cut at 1 mm, where a Metal3 run

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# report.tcl : slow-corner timing and congestion of a saved stage
+# report.tcl : timing at three corners and congestion of a stage
 # ----------------------------------------------------------------------------
 
 read_db $env(FLOW_IN).odb
-foreach lib $env(SLOW_LIBS) {
+foreach lib [concat $env(SLOW_LIBS) $env(TYP_LIBS) $env(FAST_LIBS)] {
     read_liberty $lib
 }
 set mode  $env(MODE)
@@ -20,15 +20,23 @@ source [file join [file dirname [info script]] layers.tcl]
 set ::clock_tree_built [expr {$stage ne "place"}]
 set sdc $env(SDC_[string toupper $mode])
 estimate_parasitics -placement
-read_sdc $sdc
+read_sdc -mode $mode $sdc
+
+# one scene a corner; setup binds at slow, hold at fast
+set corners {slow typ fast}
+foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $env([string toupper $corner]_LIBS)
+}
+estimate_parasitics -placement
+
 if {$stage eq "groute"} {
     global_route -allow_congestion
     estimate_parasitics -global_routing
-    read_sdc $sdc
+    read_sdc -mode $mode $sdc
     set parasitics "global-route parasitics"
 } elseif {$stage eq "route"} {
     extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-    read_sdc $sdc
+    read_sdc -mode $mode $sdc
     set parasitics "extracted parasitics"
 } else {
     set parasitics "placement parasitics"
@@ -54,11 +62,14 @@ proc path_line {path_end} {
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-section "Stage $stage, mode $mode, slow corner, $clocks, $parasitics"
-puts $out [format "%-28s %9.3f" "worst setup slack ns" [sta::worst_slack -max]]
-puts $out [format "%-28s %9.3f" "total negative slack ns" [sta::total_negative_slack -max]]
-puts $out [format "%-28s %9.3f" "worst hold slack ns" [sta::worst_slack -min]]
-puts $out [format "%-28s %9.3f" "total negative hold ns" [sta::total_negative_slack -min]]
+section "Stage $stage, mode $mode, corners $corners, $clocks, $parasitics"
+foreach corner $corners {
+    set scene [sta::find_scene ${mode}_$corner]
+    foreach {delay label} {max setup min hold} {
+        puts $out [format "%-28s %9.3f" "worst $label slack $corner ns" [expr {1e9 * [sta::worst_slack_scene $scene $delay]}]]
+        puts $out [format "%-28s %9.3f" "total negative $label $corner ns" [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $delay]}]]
+    }
+}
 foreach clock [all_clocks] {
     foreach {delay label} {max setup min hold} {
         set slacks [lmap path_end [find_timing_paths -path_delay $delay -to $clock -group_path_count 1] {
@@ -131,6 +142,8 @@ foreach path_end [lrange [lsort -command {apply {{a b} {
 close $out
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    >> $file
+report_checks -path_delay min -scenes ${mode}_fast -group_path_count 3 -fields {slew cap fanout} -digits 3 \
     >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 
