@@ -11,7 +11,7 @@ aldc_dre runs
 
 Every run of the flow on the full design is listed in the following table.
 Slacks are at the slow corner (1.08 V, 125 C) in ns, in functional mode unless
-noted, with 5% derate and the locked uncertainty. Overflow is global-route
+noted, from the flow's own reports, with 5% derate and the locked uncertainty. Overflow is global-route
 overflow in tracks. Area is the design area with macros in um2. A dash marks a
 figure that the run did not report.
 
@@ -40,7 +40,21 @@ a1    place     +0.064   0.0       -       231       -      -         Ablation o
 r11   cts       +0.052   0.0       +0.099  31        -      4394358   Macro clock lead against the earliest capture
                                                                        register; shift +0.052
 r11   groute    +0.004   0.0       +0.117  26        -      -         Shift -0.060 at one BIST capture flop
+r12   place     -1.227   -4.1      -       54        -      4291926   SRAM read registers placed against their pins
+r12   cts       -0.269   -0.269    +0.101  94        -      4420879   Only miss: reset port to its synchronizer
+r12   groute    +0.426   0.0       +0.062  97        -      -         Every SRAM read +0.507 or more
+r12   route     +0.481   0.0       +0.062  69        0      -         First detailed route, 0 antenna; shift +0.526
+r13   place     +0.379   0.0       -       -         -      4287025   Port buffers, restart tree names, reset
+                                                                       synchronizers at their pins, new RTL
+r13   cts       +0.220   0.0       +0.100  -         -      4422205   Hold repaired at slow and fast corners
+r13   groute    +0.067   0.0       +0.021  88        -      -         Fresh route in the report session
+r13   route     +0.159   0.0       +0.043  88        0      -         Sign-off setup -0.158 on one pos_encoder cone
+r14   groute    -0.223   -0.241    +0.012  103       -      -         Setup repaired to a 0.3 ns margin at global route
+r14   route     +0.333   0.0       +0.039  103       0      -         Sign-off slack 42 of 42; 151,984 cells
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
+
+Hold is the worst of the corners that the run repaired (slow only before
+r13). DRC is the router's own count after detailed routing.
 
 Synthesis of the full RTL gives 120,426 cells (16 macros, 27,405 registers,
 3.76 mm2 with macros) before scan, repair and the clock tree.
@@ -57,4 +71,5 @@ Record                              Decision
 ``r04_match_loop.rst``              Fences for the match array and repair after placement
 ``r11_sram_clocks.rst``             Early macro clocks for the SRAM read paths
 ``r11_global_route.rst``            Pin placement and bands that took overflow from 2197 to 26
+``r12_signoff.rst``                 First sign-off runs on the routed layout, and their fixes
 ==================================  ==========================================================

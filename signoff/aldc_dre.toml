@@ -49,6 +49,17 @@ patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+          "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+          "reg_wdata[30]", "reg_wdata[31]"]
+reason = "word addresses ignore bits 1:0, and no writable register field lies above bit 16"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
