@@ -60,6 +60,27 @@ names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[17]", "reg_wdata[18]", "reg_w
 reason = "word addresses ignore bits 1:0, and no writable register field lies above bit 16"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist.clear", "bist.stop", "bist_stop_ack", "buf_ack", "buf_request", "core_ack", "core_request",
+          "channel[*].unit.buf_activity", "channel[*].unit.buf_empty", "channel[*].unit.buf_loss",
+          "channel[*].unit.control.active", "channel[*].unit.control.loss_clear_toggle",
+          "channel[*].unit.output_fifo.read_gray", "channel[*].unit.output_fifo.write_gray",
+          "channel[*].unit.rebuild_fifo.read_gray", "channel[*].unit.rebuild_fifo.write_gray",
+          "channel[*].unit.record_fifo.read_gray", "channel[*].unit.record_fifo.write_gray"]
+reason = "Gray FIFO pointers, flush request and acknowledge, LOSS, activity and BIST stop levels"
+
+[[crossing]]
+scheme = "other"
+from   = ["channel[*].unit.record_fifo.memory_bank[*].memory.macro.A_DOUT",
+          "channel[*].unit.rebuild_fifo.memory_bank[*].memory.macro.A_DOUT"]
+to     = ["channel[*].unit.record_fifo.memory_bank[*].memory.collar.read_capture",
+          "channel[*].unit.rebuild_fifo.memory_bank[*].memory.collar.read_capture"]
+reason = "port A of the input FIFOs only writes on clk_buf; its read data is captured only in BIST, when the macro runs on the BIST clock from clk_core"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
