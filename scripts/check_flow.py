@@ -8,10 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-FIGURES = {
-    "worst setup slack ns": "setup",
-    "worst hold slack ns":  "hold",
-}
+CORNERS = ("slow", "typ", "fast")
+KINDS   = ("setup", "hold")
 
 
 # ----------------------------------------------------------------------------
@@ -33,14 +31,16 @@ def pending_keys(path):
 # Reports
 # ----------------------------------------------------------------------------
 def slacks(path):
-    """Setup and hold slack of one timing report; every figure must be there."""
+    """Setup and hold slack at each corner of one timing report; every figure must be there."""
     text = path.read_text()
     found = {}
-    for label, name in FIGURES.items():
-        match = re.search(rf"^{label}\s+(-?[\d.]+)\s*$", text, re.M)
-        if not match:
-            raise ValueError(f"{path}: no line '{label}'")
-        found[name] = float(match.group(1))
+    for kind in KINDS:
+        for corner in CORNERS:
+            label = f"worst {kind} slack {corner} ns"
+            match = re.search(rf"^{label}\s+(-?[\d.]+)\s*$", text, re.M)
+            if not match:
+                raise ValueError(f"{path}: no line '{label}'")
+            found[f"{kind}_{corner}"] = float(match.group(1))
     return found
 
 
