@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/aldc_dre.toml
 PYTHON3        := python3
 
-.PHONY: ci test-model bench mutants early check-floorplan check-flow check-layout model signoff
+.PHONY: ci test-model bench early check-floorplan check-flow check-layout model signoff
 
 # ----------------------------------------------------------------------------
 # Model and bench
@@ -14,10 +14,7 @@ test-model:
 	$(PYTHON3) -m unittest discover -s model/tests -t model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
-
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
 
 model:
 	$(MAKE) -f formal/model.mk model
