@@ -486,7 +486,7 @@ def main():
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
     parser = argparse.ArgumentParser(description="Check DC current density of the VDD and VSS grid.")
     parser.add_argument("--ir", default="build/signoff/ir", help="folder of the sign-off current reports")
-    parser.add_argument("--def", dest="layout", default="build/aldc_dre/6_final.def", help="routed DEF")
+    parser.add_argument("--def", dest="layout", default="build/aldc_dre/final.def", help="routed DEF")
     parser.add_argument("--lef", default="/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", help="technology LEF")
     parser.add_argument("--cells", nargs="*", default=[
         kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
