@@ -107,28 +107,28 @@ matchcount field and a 10-bit displacement, most significant first.
 
 The matchcount codes are listed in the following table.
 
-=============  ============  ===============
-Match length   Code          Field bits
-=============  ============  ===============
-2              00            2
-3              01            2
-4 to 7         10 xx         4
-8 to 15        110 xxx       6
-16 to 31       1110 xxxx     8
-32 to 271      1111 xxxxxxxx 12
-=============  ============  ===============
+=============  ==============  ===============
+Match length   Code            Field bits
+=============  ==============  ===============
+2              00              2
+3              01              2
+4 to 7         10 xx           4
+8 to 15        110 xxx         6
+16 to 31       1110 xxxx       8
+32 to 271      1111 xxxxxxxx   12
+=============  ==============  ===============
 
 The ``x`` bits hold the length minus the low end of its range. The twelve-bit
 codes 1111 11110000 to 1111 11111111 (0xFF0 to 0xFFF) would mean lengths 272 to
 287 and are control codes. They follow a 1 flag and carry no displacement.
 
-===========  ============  =========================================================
+===========  ============  ===============================================================
 Code         Name          Meaning
-===========  ============  =========================================================
+===========  ============  ===============================================================
 0xFFF        End marker    Ends a record. Zero bits follow up to the next 32-bit boundary
 0xFFE        Abort code    Ends a record cut by a reset. Zero bits follow to the boundary
 0xFF0-0xFFD  Reserved      Never sent. In a rebuild stream they are the error BAD_CODE
-===========  ============  =========================================================
+===========  ============  ===============================================================
 
 A compressed record is its tokens, the end marker and the zero fill, and its
 last word carries ``cmp_last``. A record of N bytes therefore takes at most

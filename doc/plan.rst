@@ -209,15 +209,15 @@ them still decodes, from the access point, to the record's bytes.
 Each channel has eight macros, sixteen in all. Every SRAM sits behind a wrapper
 that ties ``A_DLY`` and ``B_DLY`` to 1 and brings out the BIST ports.
 
-=========================  ==============================  ===================  ===================
-Instance                   Macro                           Port A               Port B
-=========================  ==============================  ===================  ===================
-Record FIFO, banks 0, 1    RM_IHPSG13_2P_256x32_c2_bm_bist write, clk_buf       read, clk_core
-Rebuild FIFO, banks 0, 1   RM_IHPSG13_2P_256x32_c2_bm_bist write, clk_buf       read, clk_core
-Output FIFO, banks 0, 1    RM_IHPSG13_2P_256x32_c2_bm_bist write, clk_core      read, clk_buf
-Shadow history             RM_IHPSG13_2P_256x32_c2_bm_bist write, clk_core      read, clk_core
-Record index               RM_IHPSG13_1P_256x16_c2_bm_bist read and write, clk_core
-=========================  ==============================  ===================  ===================
+==========================  =================================  ==========================  ================
+Instance                    Macro                              Port A                      Port B
+==========================  =================================  ==========================  ================
+Record FIFO, banks 0, 1     RM_IHPSG13_2P_256x32_c2_bm_bist    write, clk_buf              read, clk_core
+Rebuild FIFO, banks 0, 1    RM_IHPSG13_2P_256x32_c2_bm_bist    write, clk_buf              read, clk_core
+Output FIFO, banks 0, 1     RM_IHPSG13_2P_256x32_c2_bm_bist    write, clk_core             read, clk_buf
+Shadow history              RM_IHPSG13_2P_256x32_c2_bm_bist    write, clk_core             read, clk_core
+Record index                RM_IHPSG13_1P_256x16_c2_bm_bist    read and write, clk_core
+==========================  =================================  ==========================  ================
 
 A stream FIFO is 256 entries of 64 bits over its two macros side by side. Bank
 0 holds the data word and bank 1 the framing bits (``last``, and for records
