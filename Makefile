@@ -182,4 +182,5 @@ clean:
 # Equivalence and CI
 # ----------------------------------------------------------------------------
 include tools/equivalence.mk
+include tools/reset_sim.mk
 include ci.mk
