@@ -73,3 +73,13 @@ Record                              Decision
 ``r11_global_route.rst``            Pin placement and bands that took overflow from 2197 to 26
 ``r12_signoff.rst``                 First sign-off runs on the routed layout, and their fixes
 ==================================  ==========================================================
+
+3 Continuous integration
+========================
+
+The CI sequence was run from a clean clone with an empty home folder. The
+model tests, bench, early sign-off, floorplan check and the flow through
+detailed routing took 8.4 minutes, and the layout checks and equivalence 14.6
+minutes more. The flow reproduced run r14 exactly (setup +0.333 ns, hold
++0.039 ns, 0 router violations). The mutant check, about 12 minutes, has since
+joined the bench step, and the four-state reset check under a second.
