@@ -14,7 +14,7 @@ cases through it. Each row below is a fault that was shown with a failing case,
 the fix that the specification now carries, and the test or run that covers
 it. DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come
 from a second review of the amended plan, DR-18 to DR-23 from the Murphi models,
-and DR-24 and DR-25 from the testbench. A cover marked "open" has no test or
+DR-24 and DR-25 from the testbench, and DR-26 from the scan bench. A cover marked "open" has no test or
 run yet.
 
 The faults are listed in the following table.
@@ -214,3 +214,12 @@ The faults are listed in the following table.
      - None needed in the design. The sign-off bench uses a clock-gate model
        built from the Liberty, with which the ten runs take 23 s.
      - Bench run of the sign-off command (90 s with the build)
+   * - DR-26
+     - The registers that drive the macros' ``*_BIST_EN`` pins lie in the scan
+       chains, so in shift mode the enables toggle with the shifted pattern
+       and break the macro's rule of no access in the cycle around a change.
+     - low
+     - None yet. Holding the macro controls with ``scan_en`` during shift, or
+       keeping those registers out of the chains, would fix it. The scan
+       bench holds the enables at 0.
+     - Scan shift bench ``tb/aldc_scan_tb.sv``
