@@ -60,7 +60,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts groute route gds picture clean
+.PHONY: FORCE synth floorplan place cts groute route gds handoff picture clean
 .PRECIOUS: $(BUILD)/report_%.sum
 .SECONDEXPANSION:
 
@@ -74,6 +74,7 @@ cts:       $(BUILD)/7_cts.odb $(REPORTS)/timing_cts_func.txt $(REPORTS)/timing_c
 groute:    $(BUILD)/8_groute.odb $(REPORTS)/timing_groute_func.txt $(REPORTS)/timing_groute_shift.txt
 route:     $(BUILD)/final.def $(BUILD)/final.odb $(REPORTS)/timing_route_func.txt $(REPORTS)/timing_route_shift.txt
 gds:       $(BUILD)/final.gds
+handoff:   $$(HANDOFF_VIEWS)
 picture:   runs/layout_place.png
 
 $(BUILD)/synth.sum: FORCE
@@ -152,6 +153,58 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	    > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_RUN     := $(HANDOFF)/run
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDC     := $(HANDOFF_RUN)/$(TOP)_func.sdc
+HANDOFF_VIEWS   := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+                   $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_common.sdc
+
+CORNER_LIBS_slow := $(SLOW_LIBS)
+CORNER_LIBS_typ  := $(TYP_LIBS)
+CORNER_LIBS_fast := $(FAST_LIBS)
+
+# The sessions' logs and stamps stay with the views, in run/.
+$(HANDOFF_RUN)/abstract.sum: $(BUILD)/final.odb FORCE
+	@mkdir -p $(HANDOFF_RUN)
+	$(call stamp,$@,$(BUILD)/final.odb flow/handoff.tcl $(SLOW_LIBS))
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(HANDOFF_RUN)/abstract.sum
+	$(call run_router,flow/handoff.tcl,$(BUILD)/final,$(HANDOFF)/$(TOP),../handoff/run/abstract,HANDOFF_STEP=abstract)
+
+# A timing model counts the port driver of set_driving_cell into each of its
+# arcs, so the models are made from a copy of the functional constraints
+# without those lines.
+$(HANDOFF_RUN)/$(TOP)_common.sdc: constraints/$(TOP)_common.sdc
+	@mkdir -p $(HANDOFF_RUN)
+	cp $< $@
+
+$(HANDOFF_SDC): $(SDC_FUNC) $(HANDOFF_RUN)/$(TOP)_common.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+	@if grep -n set_driving_cell $@.new; then echo "set_driving_cell left in $@.new"; exit 1; fi
+	mv $@.new $@
+
+# One session a corner, with only that corner's libraries read. The stamps
+# are named in full, since a stamp that make takes as intermediate has it
+# remake the SPEF on every call.
+HANDOFF_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/timing_$(corner).sum)
+
+$(HANDOFF_STAMPS): $(HANDOFF_RUN)/timing_%.sum: $(BUILD)/final.odb $(HANDOFF_SDC) FORCE
+	@mkdir -p $(HANDOFF_RUN)
+	$(call stamp,$@,$(BUILD)/final.odb flow/handoff.tcl $(HANDOFF_SDC) $(HANDOFF_RUN)/$(TOP)_common.sdc $(PLATFORM_DIR)/rcx_patterns.rules $(CORNER_LIBS_$*))
+
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_RUN)/timing_%.sum
+	$(call run_router,flow/handoff.tcl,$(BUILD)/final,$(HANDOFF)/$(TOP),../handoff/run/timing_$*,HANDOFF_STEP=timing CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC))
+
+# constraints as they stand, with the common file that both modes source
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 # timing_STAGE_MODE.txt, from the stage's database in a session of its own
@@ -183,4 +236,5 @@ clean:
 # ----------------------------------------------------------------------------
 include tools/equivalence.mk
 include tools/reset_sim.mk
+include tools/scan_sim.mk
 include ci.mk

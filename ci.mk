@@ -39,7 +39,7 @@ check-layout: route
 # ----------------------------------------------------------------------------
 # Sequences
 # ----------------------------------------------------------------------------
-ci: test-model bench reset-check early check-floorplan check-flow check-layout equivalence
+ci: test-model bench reset-check early check-floorplan check-flow scan-check bist-check check-layout equivalence
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
