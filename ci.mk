@@ -41,5 +41,10 @@ check-layout: route
 # ----------------------------------------------------------------------------
 ci: test-model bench reset-check early check-floorplan check-flow scan-check bist-check check-layout equivalence
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+# The whole run, then the own checks on its drop analysis; the target fails
+# when either fails.
+signoff: gds handoff reset-check scan-check bist-check
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(PYTHON3) scripts/check_current_density.py --ir build/signoff/ir --def $(BUILD)/final.def || status=1; \
+	exit $$status
