@@ -278,3 +278,80 @@ listed in ``tb/`` and in the design review table. The sustained workload runs
 both channels on low-entropy data, appends on both channels together, and
 prints ``FIGURE encode_mbps``, ``FIGURE peak_start_ns`` and ``FIGURE
 peak_end_ns``.
+
+7 Floorplan
+===========
+
+The outline is set from the placed area at 58% starting utilization of
+standard cells and macros over the core, in a strip four times as long as it
+is high. With 2.33 mm2 of synthesized cells and 1.40 mm2 of macros the core is
+(2.33 + 1.40) / 0.58 = 6.44 mm2, 336 rows of 3.78 um high (1270 um) and about
+5085 um wide. The die adds a margin of 16 sites and 2 rows, and its width is
+rounded to a multiple of 12 um so that the tap positions fall on the
+manufacturing grid. The layout of run r14 is 5112 by 1289 um (aspect 3.97), at
+57.8% utilization at the floorplan.
+
+Channel 0 takes the west half and channel 1 the east half, mirrored. The macro
+placement of each half is listed in the following table. No macro is turned by
+90 degrees.
+
+=========================  ==========================  =================================
+Macros                     Place                       Pins face
+=========================  ==========================  =================================
+Record FIFO, banks 0, 1    North edge, side by side    South, to the byte feed
+Output FIFO, banks 0, 1    South edge, mirrored        North, to the token packer
+Rebuild FIFO, shadow,      Stacked at the outer end,   Rebuild banks face each other
+record index               flush with the north edge   across the decoder
+=========================  ==========================  =================================
+
+Every macro has a halo of 7.68 um (16 sites) across and 7.56 um (2 rows) up.
+Bands of 10 rows along the north and south edges hold the stream port
+registers. Each stream's pins are centred on the gap between its two FIFO
+banks, which took global-route overflow from 301 to 36 tracks (run r7). The
+register port, clocks, resets and test pins lie on the west edge.
+
+The match array of each channel, the 1,024 rows with their clock gates, is
+fenced during global placement to a block of 1759 by 858 um between the FIFO
+rows, at about 75% density, with the match control and the root of the
+any-match tree in a 110 um fence at its centre. The loop length is twice the
+array's radius, so the block is kept compact. The restart broadcast is a
+placed tree of at most eight loads a buffer from that root. The fences are
+dropped before timing repair, so that repair buffers are legalized where they
+are needed. Every register that captures SRAM read data is placed against its
+macro's pin edge before global placement, at most 22 um from its pin, and the
+reset synchronizers sit beside their pins.
+
+8 Power grid
+============
+
+Supply enters only at five taps per rail. Tap k (k = 0 to 4) lies at x = (2k +
+1) / 10 of the die width, where the chip's TopMetal2 VDD strap (10 um west of
+x) and VSS strap (10 um east of x) land on block TopMetal1 straps of 10 um of
+their own net. The drop analysis feeds each rail at 130 points, every 50 um
+along those straps, and nowhere else. TopMetal2 is left to the chip.
+
+The grid layers are listed in the following table.
+
+=============  ===========  =============================================================
+Layer          Width        Use
+=============  ===========  =============================================================
+Metal1         0.44 um      Followpins on every row
+Metal5         2 um         One pair in 20 rows over the core (5% of the tracks), so that
+                            the restart broadcast and the row writes keep Metal5
+Metal5         8 um         Over each macro's VDD!, VDDARRAY! and VSS! bands (about 30%
+                            over the macro rows)
+TopMetal1      10 um        The ten tap straps
+TopMetal1      4 um         A pair every twentieth of the die width, and one down each gap
+                            between two macros of a row
+=============  ===========  =============================================================
+
+The straps were sized by hand for 0.2 W at 1.25 times peak, 32 mA per tap
+column. Metal5 carries current up to 500 um east and west of a tap, and 32 um
+of Metal5 of each net across the height holds its share of the drop near 10
+mV. A 2 um Metal5 strap carries 2.8 mA at 70% of the LEF's 2 mA/um, and a
+10 um TopMetal1 tap strap 105 mA at 70% of 15 mA/um. The measured peak of run
+r14 is 243 mW, or 304 mW at 1.25 times, above the 0.2 W of the sizing. The
+static drop at the peak is 0.59% against 1.6%, and every strap and via above
+Metal1 stays at 31% of its current limit or less, but the Metal1 followpins
+near the middle taps read up to 102% of theirs. That result stands open
+until the drop analysis file is understood.
