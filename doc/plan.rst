@@ -18,7 +18,8 @@ append point a channel replays the compressed records written since the last
 access point through a decoder into a shadow history SRAM, then copies that
 history into its compare rows while it already encodes the appended record.
 
-The block is one flat level, about 110,000 cells with 16 SRAM macros, in a
+The block is one flat level of about 120,000 synthesized cells (120,426 at
+the first full synthesis, against a planned 110,000) with 16 SRAM macros, in a
 strip four times as long as it is high. Channel 0 takes the west half and
 channel 1 the east half. Ports, data formats and registers are given in the
 interface specification, which is part of this specification.
