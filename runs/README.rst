@@ -81,5 +81,7 @@ The CI sequence was run from a clean clone with an empty home folder. The
 model tests, bench, early sign-off, floorplan check and the flow through
 detailed routing took 8.4 minutes, and the layout checks and equivalence 14.6
 minutes more. The flow reproduced run r14 exactly (setup +0.333 ns, hold
-+0.039 ns, 0 router violations). The mutant check, about 12 minutes, has since
-joined the bench step, and the four-state reset check under a second.
++0.039 ns, 0 router violations). A second clean pass at commit ``4c5eb8b``, with the
+mutant check in the bench step and the reset, scan shift and final-netlist
+BIST checks added, took 28.6 minutes and passed, with mutants open on the
+pending list at 23 of 30.
