@@ -235,6 +235,6 @@ clean:
 # Equivalence and CI
 # ----------------------------------------------------------------------------
 include tools/equivalence.mk
-include tools/reset_sim.mk
 include tools/scan_sim.mk
+include tools/reset_sim.mk
 include ci.mk
