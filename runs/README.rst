@@ -84,6 +84,7 @@ Record                              Decision
 ``r14_power.rst``                   Power and static drop at the peak window
 ``r16_grid.rst``                    Metal1 current density beside the taps
 ``r18_signoff.rst``                 Whole sign-off on r16 and r18, and the ECO margins
+``r18_extra_checks.rst``            Extra DRC rules, density and antennas on r18
 ==================================  ==========================================================
 
 3 Continuous integration
@@ -104,6 +105,10 @@ the flow through the ECO stage, whose report matched run r18 (setup +0.359 ns,
 stage's netlist equal to the RTL. The pass before it, at commit ``37b79ba``,
 had proved the placed netlist instead, because the proof's default was taken
 before the layout existed.
+
+A fourth clean pass at commit ``dd65c7c``, after the case-generator change,
+took 30.8 minutes, with the DRC runs of ``r18_extra_checks.rst`` on other
+cores beside it, and passed with the same flow figures as run r18.
 
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
