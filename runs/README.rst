@@ -112,3 +112,7 @@ cores beside it, and passed with the same flow figures as run r18.
 
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
+The same from a clean clone of commit ``63d05cd`` took 34.4 minutes, rebuilt
+the same DEF and netlist, and ended in SIGNOFF PASS with 30 checks passed,
+with the project's scan, BIST, reset and current-density checks passing
+(worst ratio 0.643).
