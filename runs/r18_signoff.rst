@@ -133,7 +133,7 @@ too.
 The sign-off DRC ran without the kit's extra rules, which the command leaves
 out above 10,000 cells, and did not check density. Both were run afterwards
 on the same GDS, as recorded in ``r18_extra_checks.rst``. The macros are
-black boxes to DRC and LVS. Equivalence and the RTL check compare with ``scan_en`` and
-``test_mode`` at 0, so the scan outputs are left to the project's scan shift
-simulation, which passed on the r18 netlist with 0 mismatches on all 16
-chains. The crossing check sees no crossing inside the two-port macros.
+black boxes to DRC and LVS. Equivalence and the RTL check compare with
+``scan_en`` and ``test_mode`` at 0, so the scan outputs are left to the
+project's scan shift simulation, which passed on the r18 netlist with 0
+mismatches on all 16 chains. The crossing check sees no crossing inside the two-port macros.
