@@ -295,8 +295,9 @@ top and bottom. The core width is then rounded up to 10,618 sites
 positions at odd tenths of it fall on the manufacturing grid.
 
 The RTL is frozen at commit ``6892ca9``, and the outline is fixed at the
-following figures, which the floorplan script sets as rows and sites and the
-floorplan check compares.
+following figures, which the floorplan script sets as rows and sites, the
+floorplan check compares, and the sign-off run bounds as goals on the die
+width and height.
 
 ========================  ==============================================
 Item                      Frozen value

@@ -84,7 +84,8 @@ Record                              Decision
 ``r14_power.rst``                   Power and static drop at the peak window
 ``r16_grid.rst``                    Metal1 current density beside the taps
 ``r18_signoff.rst``                 Whole sign-off on r16 and r18, and the ECO margins
-``r18_extra_checks.rst``            Extra DRC rules, density and antennas on r18
+``r18_extra_checks.rst``            Extra DRC rules, density, antennas, outline goals and the
+                                    release run on r18
 ==================================  ==========================================================
 
 3 Continuous integration

@@ -41,6 +41,20 @@ name  = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Die fixed at RTL freeze; the bounds are one DEF unit either side.
+[[goal]]
+figure = "die_width_um"
+min    = 5111.999
+max    = 5112.001
+
+[[goal]]
+figure = "die_height_um"
+min    = 1288.979
+max    = 1288.981
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 # A stuck bit in the two-port model, which the BIST run must report
