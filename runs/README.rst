@@ -109,7 +109,11 @@ before the layout existed.
 
 A fourth clean pass at commit ``dd65c7c``, after the case-generator change,
 took 30.8 minutes, with the DRC runs of ``r18_extra_checks.rst`` on other
-cores beside it, and passed with the same flow figures as run r18.
+cores beside it, and passed with the same flow figures as run r18. A fifth
+clean pass at commit ``313778b``, with the outline goals in the
+configuration and the machine otherwise idle, took 24.6 minutes and passed.
+Its flow rebuilt the r18 layout byte for byte, with 0 router violations and functional
+setup +0.359 ns at the slow corner.
 
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
