@@ -60,6 +60,8 @@ r17   eco       +0.359   0.0       +0.092  140       0      -         ECO setup 
                                                                        two nets over 300 fF
 r18   eco       +0.359   0.0       +0.092  140       0      -         Capacitance and slew repair at 15% in the ECO;
                                                                        whole sign-off ends in SIGNOFF PASS
+r18   eco       +0.359   0.0       +0.092  140       0      -         Same layout, release bars and outline goals;
+                                                                       whole sign-off ends in SIGNOFF PASS, 31 checks
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
 
 Hold is the worst of the corners that the run repaired (slow only before
@@ -112,8 +114,8 @@ took 30.8 minutes, with the DRC runs of ``r18_extra_checks.rst`` on other
 cores beside it, and passed with the same flow figures as run r18. A fifth
 clean pass at commit ``313778b``, with the outline goals in the
 configuration and the machine otherwise idle, took 24.6 minutes and passed.
-Its flow rebuilt the r18 layout byte for byte, with 0 router violations and functional
-setup +0.359 ns at the slow corner.
+Its flow rebuilt the r18 layout byte for byte, with 0 router violations and
+functional setup +0.359 ns at the slow corner.
 
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
