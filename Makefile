@@ -140,13 +140,13 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.sum
 	$(call run_router,flow/route.tcl,$(BUILD)/8_groute,$(basename $@),9_route,ROUTE_STEP=detail)
 
 $(BUILD)/10_eco.sum: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$@,$(BUILD)/9_route.odb flow/eco.tcl flow/common.tcl flow/layers.tcl $(SDC_FILES) $(FAST_LIBS))
+	$(call stamp,$@,$(BUILD)/9_route.odb flow/eco.tcl flow/common.tcl flow/metal_fill.tcl flow/layers.tcl $(SDC_FILES) $(FAST_LIBS))
 
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.sum
 	$(call run_router,flow/eco.tcl,$(BUILD)/9_route,$(basename $@),10_eco)
 
 $(BUILD)/11_fill.sum: $(BUILD)/10_eco.odb FORCE
-	$(call stamp,$@,$(BUILD)/10_eco.odb flow/fill.tcl flow/common.tcl flow/layers.tcl $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS))
+	$(call stamp,$@,$(BUILD)/10_eco.odb flow/fill.tcl flow/common.tcl flow/metal_fill.tcl flow/layers.tcl $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/11_fill.odb: $(BUILD)/11_fill.sum
 	$(call run_router,flow/fill.tcl,$(BUILD)/10_eco,$(basename $@),11_fill)

@@ -10,6 +10,7 @@ foreach lib [concat $env(SLOW_LIBS) $env(FAST_LIBS)] {
 source $env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] metal_fill.tcl]
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
