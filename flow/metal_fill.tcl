@@ -7,15 +7,17 @@
 # ----------------------------------------------------------------------------
 # The fill tool tries the shapes in order and turns each one so that its
 # length lies in the layer's routing direction. Every shape keeps the kit's
-# filler minimums of 1 um width (Metal(n):filler in the SG13G2 layout rules)
-# and 4 um2 area. The 5 by 5 and 10 by 2 um shapes fill open ground more
+# filler limits, 1 um to 5 um on each side (Metal(n):filler in the SG13G2
+# layout rules), and 4 um2 of area. The wide shapes fill open ground more
 # densely, and the narrow shapes fit the gaps between routed wires. With only
 # 5 by 2, 2 by 2 and 4 by 1 um, Metal2 and Metal3 stayed under the 35% global
 # density (run r21).
 #   length (um)  width (um)
 set lower_fill_shapes {
     {5           5}
-    {10          2}
+    {5           4}
+    {5           3}
+    {4           4}
     {5           2}
     {4           2}
     {3           2}
@@ -23,7 +25,6 @@ set lower_fill_shapes {
     {2.5         1.6}
     {2.9         1.4}
     {3.4         1.2}
-    {6           1}
     {5           1}
     {4           1}
 }
