@@ -431,8 +431,8 @@ extractions. Without it two nets read 301 and 316 fF at sign-off (run r17).
 With these margins run r18 signed off at +0.171 ns setup and +0.093 ns hold,
 against +0.359 ns and +0.092 ns in the flow. Since run r21 the ECO stage
 repairs on wires extracted with the metal fill of section 10, in two passes,
-the second on the routed wires. Run r21 signed off at +0.376 ns setup and
-+0.084 ns hold, against +0.415 ns and +0.095 ns in the flow with the fill.
+the second on the routed wires. Run r23 signed off at +0.376 ns setup and
++0.084 ns hold, against +0.440 ns and +0.096 ns in the flow with the fill.
 
 10 Metal fill
 =============
@@ -441,33 +441,38 @@ The kit's density rules ask for 35% to 60% of each of Metal1 to Metal5 over
 the chip and at least 25% of each in any window of 800 by 800 um, and for 25%
 to 70% of TopMetal1 and TopMetal2. Routed, the block holds 15.5% of Metal2 and
 5.7% of TopMetal1 (run r18), so a fill stage after the ECO stage adds floating
-fill on Metal1 to TopMetal1. Its rectangles measure 1 by 4 um to 5 by 2 um on
-Metal1 to Metal5 and 5 by 5 um to 10 by 5 um on TopMetal1. They keep the kit's
-minimum filler spaces, 0.42 um (3 um on TopMetal1), to other fill, to metal
-and to the outline, so that a neighbour's metal at the abutting edge meets the
-rule. TopMetal2 belongs to the chip and gets no fill.
+fill on Metal1 to TopMetal1. On Metal1 to Metal5 it tries thirteen
+rectangles in turn, from 5 by 5 um down to 4 by 1 um, each within the kit's
+filler limits of 1 um to 5 um a side and of at least 4 um2. The narrow ones
+of 1.2 to 1.6 um fit the gaps between routed wires, which a 2 um shape with
+its spaces misses. TopMetal1 takes 10 by 5 and 5 by 5 um. The fill keeps the
+kit's minimum filler spaces, 0.42 um (3 um on TopMetal1), to other fill, to
+metal and to the outline, so that a neighbour's metal at the abutting edge
+meets the rule. TopMetal2 belongs to the chip and gets no fill.
 
 The densities over the die are listed in the following table, from the kit's
-density rules on the GDS of runs r18 (routed) and r21 (with fill).
+density rules on the GDS of runs r18 (routed), r21 (three fill shapes) and
+r23 (the present fill).
 
-==========  ===========  ===========  ==============
-Layer       Routed       With fill    Global limits
-==========  ===========  ===========  ==============
-Metal1      30.72%       44.00%       35% to 60%
-Metal2      15.51%       34.14%       35% to 60%
-Metal3      21.35%       34.66%       35% to 60%
-Metal4      17.76%       41.34%       35% to 60%
-Metal5      27.63%       49.89%       35% to 60%
-TopMetal1   5.65%        46.10%       25% to 70%
-TopMetal2   0.00%        0.00%        25% to 70%
-==========  ===========  ===========  ==============
+==========  ===========  ===========  ===========  ==============
+Layer       Routed       r21          r23          Global limits
+==========  ===========  ===========  ===========  ==============
+Activ       -            -            36.54%       35% to 55%
+Metal1      30.72%       44.00%       44.64%       35% to 60%
+Metal2      15.51%       34.14%       37.49%       35% to 60%
+Metal3      21.35%       34.66%       36.47%       35% to 60%
+Metal4      17.76%       41.34%       44.99%       35% to 60%
+Metal5      27.63%       49.89%       52.86%       35% to 60%
+TopMetal1   5.65%        46.10%       46.10%       25% to 70%
+TopMetal2   0.00%        0.00%        0.00%        25% to 70%
+==========  ===========  ===========  ===========  ==============
 
-Every window of 800 by 800 um meets the window rules of Metal1 to Metal5
-(25% to 75%) and of Activ, and no slit rule is broken. Metal2 and Metal3 stay 0.86 and 0.34 points under the global
-minimum, because the routed wires leave few gaps of the 1.84 um that a 1 um
-fill shape needs with its spaces. The global minimum holds for the whole
-chip, whose other areas can raise it, and TopMetal2 is the chip's to fill. The
-three global items are open in ``signoff/pending``.
+In run r23 every global rule of Activ, GatPoly and Metal1 to TopMetal1 is
+met, and every window of 800 by 800 um meets the window rules of Metal1 to
+Metal5 (25% to 75%) and of Activ. No slit rule is broken. With only 5 by 2,
+2 by 2 and 4 by 1 um shapes (run r21), Metal2 and Metal3 stayed 0.86 and 0.34
+points under the global minimum. TopMetal2 is the chip's to fill, and its
+global item is open in ``signoff/pending``.
 
 The flow's extraction counts the coupling to the fill, and the sign-off
 extraction leaves it out. Fill took 0.16 ns from the clk_core paths at the
@@ -475,5 +480,5 @@ slow corner in the flow (run r19, +0.445 to +0.281 ns), with the worst path
 ending at a match row's byte-compare register. The ECO stage therefore
 extracts the routed wires with the fill in place and repairs them to its
 margin of section 9. It takes the fill out again before any net is rerouted,
-and the fill stage puts it back. Run r21 ends at +0.415 ns in the flow with
+and the fill stage puts it back. Run r23 ends at +0.440 ns in the flow with
 the fill.

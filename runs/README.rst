@@ -68,6 +68,10 @@ r20   fill      +0.415   0.0       +0.095  140       0      -         ECO repair
                                                                        sign-off capacitance 397 fF on one rerouted net
 r21   fill      +0.415   0.0       +0.095  140       0      -         Second ECO pass on the routed wires; whole
                                                                        sign-off ends in SIGNOFF PASS, setup +0.376
+r22   fill      +0.444   0.0       +0.096  140       0      -         Twelve fill shapes up to 10 um; whole sign-off
+                                                                       fails the kit's 5 um filler maximum
+r23   fill      +0.440   0.0       +0.096  140       0      -         Fill shapes within 5 um, Metal2 and Metal3 over
+                                                                       35%; whole sign-off ends in SIGNOFF PASS
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
 
 Hold is the worst of the corners that the run repaired (slow only before
@@ -96,6 +100,8 @@ Record                              Decision
 ``r18_extra_checks.rst``            Extra DRC rules, density, antennas, outline goals and the
                                     release run on r18
 ``r21_fill.rst``                    Metal fill, the fill-aware ECO stage and its second pass
+``r23_fill_density.rst``            Fill shapes that meet the global density of Metal1 to
+                                    Metal5
 ==================================  ==========================================================
 
 3 Continuous integration
