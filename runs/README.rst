@@ -137,6 +137,12 @@ DEF byte for byte, with 0 router violations, setup +0.415 ns with the fill
 extracted and hold +0.095 ns, 0 mismatches on all 16 scan chains, and the
 fill stage's netlist proved equal to the RTL.
 
+A seventh clean pass at commit ``907e3bc``, with the fill shapes of run r23,
+took 25.1 minutes and passed. Its flow rebuilt the r23 DEF byte for byte,
+with 0 router violations, setup +0.440 ns with the fill extracted and hold
++0.096 ns, 0 mismatches on all 16 scan chains, and the fill stage's netlist
+proved equal to the RTL.
+
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
 The same from a clean clone of commit ``63d05cd`` took 34.4 minutes, rebuilt
@@ -152,3 +158,9 @@ figures within 2% of ``signoff.csv``). The clone had no locked limits beside
 it, so its lock check was not applicable. The reset, scan shift (16 chains, 0
 mismatches), final-netlist BIST and current-density checks (worst ratio
 0.643) passed.
+
+``make signoff`` from a clean clone of commit ``b346461`` took 40.7 minutes,
+rebuilt the r23 DEF and hand-off netlist byte for byte, and ended in SIGNOFF
+PASS with 30 checks passed, the record check included (18 of 18 figures
+against run r23). The scan shift (16 of 16 chains), final-netlist BIST, reset
+and current-density checks (worst ratio 0.643) passed in the same run.
