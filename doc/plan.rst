@@ -458,6 +458,7 @@ r23 (the present fill).
 Layer       Routed       r21          r23          Global limits
 ==========  ===========  ===========  ===========  ==============
 Activ       -            -            36.54%       35% to 55%
+GatPoly     -            -            21.13%       15% or more
 Metal1      30.72%       44.00%       44.64%       35% to 60%
 Metal2      15.51%       34.14%       37.49%       35% to 60%
 Metal3      21.35%       34.66%       36.47%       35% to 60%
