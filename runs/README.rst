@@ -101,7 +101,7 @@ Record                              Decision
                                     release run on r18
 ``r21_fill.rst``                    Metal fill, the fill-aware ECO stage and its second pass
 ``r23_fill_density.rst``            Fill shapes that meet the global density of Metal1 to
-                                    Metal5
+                                    Metal5, and the extra DRC rules on the filled GDS
 ==================================  ==========================================================
 
 3 Continuous integration

@@ -120,11 +120,45 @@ the final netlist (16 of 16 macros), the current-density check (worst ratio
 0.643 on Metal1 beside tap 1), the flow check, the hand-off views and the
 equivalence proof of the fill stage's netlist passed on the r23 layout.
 
-5 Not checked
+5 Extra DRC rules
+=================
+
+The sign-off DRC was run alone on the GDS of run r23 (``--only drc``, 4
+cores, ``-D layout=r23``) from a scratch copy of the configuration that
+differs only in ``extra_rules = true`` and ``patience = 12``. The extra rule
+set holds the filler rules that the main set leaves out, among them the
+smallest filler width (MnFil.a1), the filler spacing (MnFil.b) and the space
+to the TRANS layer (MnFil.d) on Metal1 to TopMetal1. The run passed in 3.1
+hours:
+
+::
+
+   PASS  drc          3 of 3 items passed, 11016 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Each of the six extra parts and each of the three main tables reported 0
+errors. Their run times are compared with those of the r18 GDS, which held no
+fill, in the following table.
+
+===================================  ==========  ==========
+Part                                 r18         r23
+===================================  ==========  ==========
+Extra part 1 (front end, flat)       9,667 s     10,685 s
+Extra parts 2 to 6, longest          3,793 s     3,796 s
+Extra part with the filler rules     not known   1,165 s
+Main tables, back end                866 s       955 s
+Main tables, front end               843 s       948 s
+Main tables, wells                   493 s       524 s
+===================================  ==========  ==========
+
+The filler part is the sixth. Its time was not noted for r18.
+
+6 Not checked
 =============
 
-The kit's extra DRC rules, which hold the fill's smallest width and its
-spacing, were not run on r23. They take 2.8 hours without fill (r18), more
-than the time that was left. The fill stage keeps the 1 um width and the
-0.42 um spacing by its shape sizes and spaces. The count of section 3 read
-the shape sizes only, not their spacing.
+The density rules and the extra rules ran in DRC runs of their own, not in
+the whole sign-off run, whose configuration leaves both out. No check has
+read the inside of the SRAM macros, which the DRC treats as black boxes.
+Whether the router's extraction takes the fill as grounded or as floating
+metal was not examined, as for run r21 (``r21_fill.rst``, section 5).

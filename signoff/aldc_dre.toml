@@ -107,7 +107,7 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 # Decks
 # ----------------------------------------------------------------------------
 # The main rule set only, as a release run of a design over 10,000 cells has it.
-# The extra rule set passed on r18 in a DRC run of its own, in 2.8 hours.
+# The extra rule set passed on r23 in a DRC run of its own, in 3.1 hours.
 [decks]
 extra_rules = false
 
