@@ -475,8 +475,10 @@ Metal5 (25% to 75%) and of Activ. No slit rule is broken. With only 5 by 2,
 points under the global minimum. TopMetal2 is the chip's to fill, and its
 global item is open in ``signoff/pending``.
 
-The flow's extraction counts the coupling to the fill, and the sign-off
-extraction leaves it out. Fill took 0.16 ns from the clk_core paths at the
+The flow's extraction counts the fill as grounded metal, and the sign-off
+extraction leaves it out. The SPEF of the hand-off views holds no node of the
+fill, so each wire's capacitance to the fill is written as capacitance to
+ground (run r23). Fill took 0.16 ns from the clk_core paths at the
 slow corner in the flow (run r19, +0.445 to +0.281 ns), with the worst path
 ending at a match row's byte-compare register. The ECO stage therefore
 extracts the routed wires with the fill in place and repairs them to its

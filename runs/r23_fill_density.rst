@@ -160,5 +160,11 @@ The filler part is the sixth. Its time was not noted for r18.
 The density rules and the extra rules ran in DRC runs of their own, not in
 the whole sign-off run, whose configuration leaves both out. No check has
 read the inside of the SRAM macros, which the DRC treats as black boxes.
-Whether the router's extraction takes the fill as grounded or as floating
-metal was not examined, as for run r21 (``r21_fill.rst``, section 5).
+The sign-off timing leaves the fill out, as in run r21, and rests on the
+flow's fill-aware figure for it. Floating fill was not modelled, and the
+router's extraction takes the fill as grounded metal. The slow-corner SPEF of
+the r23 hand-off views, written from the database that holds the 689,902
+fill shapes, has 153,118 nets, and every one of its coupling capacitances
+joins two nodes of the design's nets, cell pins or ports. No node of the
+fill appears, so each wire's capacitance to the fill is written as
+capacitance to ground.
