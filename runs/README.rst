@@ -143,6 +143,12 @@ with 0 router violations, setup +0.440 ns with the fill extracted and hold
 +0.096 ns, 0 mismatches on all 16 scan chains, and the fill stage's netlist
 proved equal to the RTL.
 
+An eighth clean pass at commit ``0f78e0a``, after the extra DRC rules had
+passed on the r23 GDS, took 27.4 minutes and passed. Its flow rebuilt the r23
+DEF byte for byte, with 0 router violations, setup +0.440 ns with the fill
+extracted, 0 mismatches on all 16 scan chains, and the fill stage's netlist
+proved equal to the RTL.
+
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
 The same from a clean clone of commit ``63d05cd`` took 34.4 minutes, rebuilt
