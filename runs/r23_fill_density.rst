@@ -164,7 +164,9 @@ The sign-off timing leaves the fill out, as in run r21, and rests on the
 flow's fill-aware figure for it. Floating fill was not modelled, and the
 router's extraction takes the fill as grounded metal. The slow-corner SPEF of
 the r23 hand-off views, written from the database that holds the 689,902
-fill shapes, has 153,118 nets, and every one of its coupling capacitances
-joins two nodes of the design's nets, cell pins or ports. No node of the
-fill appears, so each wire's capacitance to the fill is written as
+fill shapes, has 153,118 nets. A count of its coupling capacitances, made
+once from the shell and not kept as a check, found every one joining two
+nodes of the design's nets, cell pins or ports, and no node of the fill.
+Because the fill took 0.16 ns of setup slack in the flow (run r19), the
+extraction counts it, and each wire's capacitance to the fill is written as
 capacitance to ground.
