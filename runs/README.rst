@@ -172,11 +172,11 @@ against run r23). The scan shift (16 of 16 chains), final-netlist BIST, reset
 and current-density checks (worst ratio 0.643) passed in the same run.
 
 ``make signoff`` from a fresh checkout of commit ``5ba28b0``, with an empty
-build folder on another host, took 80.3 minutes, rebuilt the r23 DEF byte for
-byte, and ended in SIGNOFF PASS with 31 checks passed. The lock check, not
-applicable in the clean clones above, passed against the locked limits beside
-the checkout. Setup and hold slack, the static drop (VDD 0.622%, VSS 0.646%),
-the power (240.36 mW) and the record check (18 of 18 figures) equal those of
-run r23. The scan shift (16 of 16 chains, 0 mismatches), final-netlist BIST
-(16 macros passed, none failed), reset and current-density checks (worst ratio
-0.643) passed in the same run.
+build folder, took 80.3 minutes, rebuilt the r23 DEF byte for byte, and ended
+in SIGNOFF PASS with 31 checks passed. The lock check, not applicable in the
+clean clones above, passed against the locked limits beside the checkout.
+Setup and hold slack, the static drop (VDD 0.622%, VSS 0.646%), the power
+(240.36 mW) and the record check (18 of 18 figures) equal those of run r23.
+The scan shift (16 of 16 chains, 0 mismatches), final-netlist BIST (16 macros
+passed, none failed), reset and current-density checks (worst ratio 0.643)
+passed in the same run.
