@@ -149,6 +149,15 @@ DEF byte for byte, with 0 router violations, setup +0.440 ns with the fill
 extracted, 0 mismatches on all 16 scan chains, and the fill stage's netlist
 proved equal to the RTL.
 
+A ninth clean pass at commit ``f204553``, from a clean clone with an empty
+home folder, passed in 46.9 minutes, above the 30 minutes that CI aims at.
+The same steps took 27.4 minutes in the eighth pass. The bench's runs took
+71 s in all here, against the 48 s that the testbench notes give for the
+earlier host, so the host ran slower rather than the steps growing. Its flow rebuilt the r23 DEF byte for byte, with 0 router
+violations, functional setup +0.440 ns and hold +0.096 ns at the fast corner
+with the fill extracted, 0 mismatches on all 16 scan chains, and the fill
+stage's netlist proved equal to the RTL.
+
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
 The same from a clean clone of commit ``63d05cd`` took 34.4 minutes, rebuilt
