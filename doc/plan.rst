@@ -295,9 +295,10 @@ top and bottom. The core width is then rounded up to 10,618 sites
 positions at odd tenths of it fall on the manufacturing grid.
 
 The RTL is frozen at commit ``6892ca9``, and the outline is fixed at the
-following figures, which the floorplan script sets as rows and sites, the
-floorplan check compares, and the sign-off run bounds as goals on the die
-width and height.
+following figures, which the floorplan script sets as rows and sites and the
+floorplan check compares. The locked sign-off limits bound the die area to
+within 1% of 6.589 mm2, and the project's configuration bounds the die width
+and height as goals of its own.
 
 ========================  ==============================================
 Item                      Frozen value
