@@ -17,7 +17,9 @@ TAP_REACH  = 100.0
 BUCKET     = 20000
 TOLERANCE  = 5
 SNAP       = 2000
+BALANCE    = 0.001
 HEADER     = ("Node0 Layer", "Node0 X", "Node0 Y", "Node1 Layer", "Node1 X", "Node1 Y", "Current")
+VOLTAGES   = ("Instance", "Terminal", "Layer", "X location", "Y location", "Voltage")
 
 
 class InputError(Exception):
@@ -436,17 +438,166 @@ def check_net(net, segments, wires, placed, vias, cut_between, instances, units)
 
 
 # ----------------------------------------------------------------------------
+# Drop analysis
+# ----------------------------------------------------------------------------
+def printed(value, text):
+    """True when a figure printed to three digits is the value rounded."""
+    digits = re.fullmatch(r"(\d)\.(\d\d)e([+-]\d+)", text)
+    if not digits:
+        raise InputError(f"cannot read the figure '{text}'")
+    step = 10.0 ** (int(digits.group(3)) - 2)
+    return abs(value - float(text)) <= step * 0.5001
+
+
+def read_run(folder, net):
+    """Supply voltage, load power and feed boxes of one drop analysis, checked against its log."""
+    path = Path(folder, f"{net}.tcl")
+    script = path.read_text()
+    volts = re.search(r'^set ::so::volts "([^"]+)"$', script, re.M)
+    watts = re.search(r"^set ::so::watts \[list (.*)\]$", script, re.M)
+    sources = re.search(r"^set ::so::sources \[list (.*)\]$", script, re.M)
+    if not (volts and watts and sources):
+        raise InputError(f"{path}: no supply voltage, instance power or source list")
+    words = re.findall(r'"((?:[^"\\]|\\.)*)"', watts.group(1))
+    if not words or len(words) % 2:
+        raise InputError(f"{path}: instance power list is not name and value pairs")
+    power = sum(float(value) for value in words[1::2])
+    boxes = [(layer, tuple(int(value) for value in box)) for layer, *box in re.findall(
+        r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', sources.group(1))]
+    if not boxes or sources.group(1).count("[list") != 2 * len(boxes):
+        raise InputError(f"{path}: cannot read every source box")
+
+    path = Path(folder, f"{net}.log")
+    log = path.read_text()
+    fields = {}
+    for name in ("Total power", "Supply voltage", "Worstcase IR drop"):
+        found = re.search(rf"^{name}\s*: (\S+) ", log, re.M)
+        if not found:
+            raise InputError(f"{path}: no '{name}' line")
+        fields[name] = found.group(1)
+    if not printed(power, fields["Total power"]):
+        raise InputError(f"{path}: total power {fields['Total power']} W differs from the instance power sum {power:.6g} W")
+    return {"volts": float(volts.group(1)), "power": power, "boxes": boxes,
+            "supply": float(fields["Supply voltage"]), "worst": fields["Worstcase IR drop"]}
+
+
+def read_voltages(path, units):
+    """Location in database units and voltage of every supply pin the analysis reports."""
+    nodes = []
+    with open(path) as stream:
+        header = [word.strip() for word in stream.readline().split(",")]
+        if tuple(header) != VOLTAGES:
+            raise InputError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(stream, 2):
+            fields = line.split(",")
+            try:
+                if len(fields) != len(VOLTAGES):
+                    raise ValueError
+                nodes.append((round(float(fields[3]) * units), round(float(fields[4]) * units), float(fields[5])))
+            except ValueError:
+                raise InputError(f"{path}:{number}: cannot parse '{line.strip()}'") from None
+    if not nodes:
+        raise InputError(f"{path}: no voltages")
+    return nodes
+
+
+def feed_currents(net, segments, boxes, units):
+    """Current that each source box of the analysis drives into the grid, in amperes."""
+    index = ShapeIndex(boxes, 0)
+    layers = {layer for layer, _ in boxes}
+    feeds = [0.0] * len(boxes)
+    nodes = [0] * len(boxes)
+
+    # A source holds the highest voltage of VDD and the lowest of VSS, so the
+    # pieces at its nodes all carry current the same way and their unsigned
+    # currents add up to its own.
+    for layer0, x0, y0, layer1, x1, y1, current in segments:
+        first = index.find(layer0, x0, y0) if layer0 in layers else frozenset()
+        second = index.find(layer1, x1, y1) if layer1 in layers else frozenset()
+        for number in first | second:
+            nodes[number] += 1
+        if first and second:
+            if first != second:
+                raise InputError(f"{net} piece ({x0 / units:.3f}, {y0 / units:.3f})-({x1 / units:.3f}, {y1 / units:.3f}) joins two sources")
+            continue
+        for number in first | second:
+            feeds[number] += current
+
+    for number, (layer, box) in enumerate(boxes):
+        if not nodes[number]:
+            raise InputError(f"{net} source on {layer} at ({box[0] / units:.3f}, {box[1] / units:.3f}) has no grid node")
+    return feeds
+
+
+def tap_straps(net, boxes, feeds, die, units):
+    """Span, feed current and box count of each tap strap, by tap."""
+    straps = {}
+    for (layer, box), current in zip(boxes, feeds):
+        straps.setdefault((layer, box[0], box[2]), []).append(current)
+    width = die[2] - die[0]
+    found = {}
+    for (layer, left, right), currents in straps.items():
+        middle = (left + right) / 2 / units
+        for tap in range(TAPS):
+            centre = die[0] + (2 * tap + 1) * width / (2 * TAPS)
+            expected = centre - TAP_OFFSET if net == "VDD" else centre + TAP_OFFSET
+            if abs(middle - expected) <= TOLERANCE / units:
+                if tap in found:
+                    raise InputError(f"{net} tap {tap} has two source columns")
+                found[tap] = {"layer": layer, "left": left / units, "right": right / units,
+                              "current": sum(currents), "feeds": len(currents)}
+                break
+        else:
+            raise InputError(f"{net} sources on {layer} at x = {middle:.3f} belong to no tap")
+    missing = [str(tap) for tap in range(TAPS) if tap not in found]
+    if missing:
+        raise InputError(f"{net} has no feed points at tap {', '.join(missing)}")
+    return found
+
+
+def share_drops(run, nodes, die, units):
+    """Worst drop and its place in each tap's share of the strip."""
+    width = die[2] - die[0]
+    worst = [None] * TAPS
+    for x, y, volts in nodes:
+        share = min(int((x / units - die[0]) * TAPS // width), TAPS - 1)
+        drop = abs(volts - run["supply"])
+        if worst[share] is None or drop > worst[share][0]:
+            worst[share] = (drop, x / units, y / units)
+    for tap, found in enumerate(worst):
+        if found is None:
+            raise InputError(f"no supply pin in the share of tap {tap}")
+    overall = max(found[0] for found in worst)
+    if not printed(overall, run["worst"]):
+        raise InputError(f"worst drop {overall * 1000:.3f} mV in the voltage report differs from the log's {run['worst']} V")
+    return worst
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-def report(results, limits, layer_order, scale, margin, die):
+def layer_table(results, wires, placed, vias, limits, layer_order, scale, margin):
     faults = []
+    grid = {layer for net in NETS for layer, _, _, _ in wires[net]}
+    grid |= {vias[name][0] for net in NETS for name, _ in placed[net]}
     print(f"{'layer':<10} {'limit':>7} {'items':>8} {'worst density':>14} {'ratio':>7}  location")
     worst_overall = None
     for layer in layer_order:
+        if layer not in grid:
+            continue
         rows = [(density * scale / limits[layer], density * scale, net, x, y, kind)
                 for net, items in results.items() for name, density, x, y, kind in items if name == layer]
+
+        # Metal2 and Metal3 of the grid are the pads of the via stacks, which
+        # the analysis crosses by the cuts alone.
         if not rows:
+            kinds = {kind for net in NETS for name, _, _, kind in wires[net] if name == layer}
+            if kinds == {"VIA PAD"}:
+                print(f"{layer:<10} {limits[layer]:>7g} {0:>8} {'-':>14} {'-':>7}  via pads only, crossed by the cuts")
+            else:
+                faults.append(f"{layer} holds grid shapes but no piece of the drop analysis")
             continue
+
         ratio, density, net, x, y, kind = max(rows)
         unit = "mA/um" if kind in ("STRIPE", "FOLLOWPIN", "DRCFILL", "RECT", "PIN", "VIA PAD", "WIRE") else "mA/cut"
         print(f"{layer:<10} {limits[layer]:>7g} {len(rows):>8} {density:>8.4f} {unit:<6} {ratio:>6.3f}  {net} ({x:.3f}, {y:.3f}) {kind}")
@@ -455,47 +606,76 @@ def report(results, limits, layer_order, scale, margin, die):
         over = [row for row in rows if row[0] > margin]
         if over:
             faults.append(f"{len(over)} {layer} items exceed {margin:.2f} of the LEF limit, worst {ratio:.3f} at ({x:.3f}, {y:.3f})")
+    return faults, worst_overall
 
+
+def tap_table(results, runs, straps, drops, limits, cut_between, scale):
+    faults = []
+    strap_layer = straps["VDD"][0]["layer"]
+    columns = [(strap_layer, False), (cut_between[("Metal5", strap_layer)], False), ("Metal5", True), ("Metal1", True)]
+    ratios = {net: {layer: [(x, density * scale / limits[layer]) for name, density, x, _, _ in results[net] if name == layer]
+                    for layer, _ in columns} for net in NETS}
+    volts = runs["VDD"]["volts"]
+
+    print(f"Taps at {scale:g} times the reported load. A tap's share of the strip is the fifth of the die")
+    print("width around it, reaching halfway to each neighbouring tap, and its drop is the worst at a")
+    print(f"supply pin of a cell or macro there, against {volts:g} V. The strap and its cuts are read")
+    print(f"within the strap's width, Metal5 and the Metal1 rails within {TAP_REACH:g} um of its centre.")
     print()
-    print(f"{'tap':<4} {'net':<4} {'strap x':>9} {'TopMetal1':>10} {'TopVia1':>8} {'worst':>7}  layer      location")
-    left, right = die[0], die[2]
+    heading = "".join(f" {layer:>9}" for layer, _ in columns)
+    print(f"{'tap':<4} {'net':<4} {'strap x':>9} {'feeds':>6} {'current':>8} {'drop':>8} {'drop':>6}  {'drop location':<22}{heading}")
+    print(f"{'':<4} {'':<4} {'um':>9} {'':>6} {'mA':>8} {'mV':>8} {'%':>6}  {'um':<22}{' ratio to LEF limit':>40}")
     for tap in range(TAPS):
-        centre = left + (2 * tap + 1) * (right - left) / (2 * TAPS)
-        for net, strap in (("VDD", centre - TAP_OFFSET), ("VSS", centre + TAP_OFFSET)):
-            near = [(density * scale / limits[layer], layer, x, y)
-                    for layer, density, x, y, _ in results[net] if abs(x - strap) <= TAP_REACH]
-            if not near:
-                faults.append(f"tap {tap} {net} has no grid items within {TAP_REACH:g} um")
-                continue
-            top_metal = max((row[0] for row in near if row[1] == "TopMetal1"), default=0.0)
-            top_via = max((row[0] for row in near if row[1] == "TopVia1"), default=0.0)
-            ratio, layer, x, y = max(near)
-            print(f"{tap:<4} {net:<4} {strap:>9.3f} {top_metal:>10.3f} {top_via:>8.3f} {ratio:>7.3f}  {layer:<10} ({x:.3f}, {y:.3f})")
+        for net in NETS:
+            strap = straps[net][tap]
+            middle = (strap["left"] + strap["right"]) / 2
+            worst = []
+            for layer, beside in columns:
+                if beside:
+                    found = [ratio for x, ratio in ratios[net][layer] if abs(x - middle) <= TAP_REACH]
+                else:
+                    found = [ratio for x, ratio in ratios[net][layer] if strap["left"] <= x <= strap["right"]]
+                if not found:
+                    faults.append(f"tap {tap} {net} has no {layer} item {'beside' if beside else 'on'} its strap")
+                    worst.append("-")
+                else:
+                    worst.append(f"{max(found):.3f}")
+            drop, x, y = drops[net][tap]
+            place = f"({x:.1f}, {y:.1f})"
+            print(f"{tap:<4} {net:<4} {middle:>9.3f} {strap['feeds']:>6} {strap['current'] * scale * 1000:>8.3f} "
+                  f"{drop * scale * 1000:>8.3f} {drop * scale / volts * 100:>6.3f}  {place:<22}"
+                  + "".join(f" {value:>9}" for value in worst))
 
     print()
-    if worst_overall:
-        ratio, layer, net, x, y = worst_overall
-        print(f"worst ratio {ratio:.3f} of the LEF limit on {layer}, {net} at ({x:.3f}, {y:.3f}); allowed {margin:.2f}")
+    for net in NETS:
+        run = runs[net]
+        fed = sum(strap["current"] for strap in straps[net].values())
+        load = run["power"] / run["volts"]
+        apart = abs(fed - load) / load
+        print(f"{net}: the taps feed {fed * scale * 1000:.3f} mA, the loads draw {load * scale * 1000:.3f} mA "
+              f"({run['power'] * 1000:.3f} mW at {run['volts']:g} V, times {scale:g}), {apart * 100:.4f}% apart, allowed {BALANCE * 100:g}%")
+        if apart > BALANCE:
+            faults.append(f"{net} tap currents add up to {fed * scale * 1000:.3f} mA against {load * scale * 1000:.3f} mA of load")
     return faults
 
 
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-def main():
+def add_arguments(parser):
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
-    parser = argparse.ArgumentParser(description="Check DC current density of the VDD and VSS grid.")
-    parser.add_argument("--ir", default="build/signoff/ir", help="folder of the sign-off current reports")
+    parser.add_argument("--ir", default="build/signoff/ir", help="folder of the sign-off drop analysis")
     parser.add_argument("--def", dest="layout", default="build/aldc_dre/final.def", help="routed DEF")
     parser.add_argument("--lef", default="/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", help="technology LEF")
     parser.add_argument("--cells", nargs="*", default=[
         kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
         kit / "sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef",
         kit / "sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef"], help="cell and macro LEFs, for footprints")
-    parser.add_argument("--scale", type=float, default=1.25, help="factor on the reported currents")
+    parser.add_argument("--scale", type=float, default=1.25, help="factor on the reported currents and drops")
     parser.add_argument("--margin", type=float, default=0.70, help="allowed fraction of the LEF limit")
-    args = parser.parse_args()
 
+
+def run(args):
     faults = []
     try:
         sections = def_sections(args.layout, ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS"))
@@ -519,6 +699,9 @@ def main():
         instances = instance_boxes(sections["COMPONENTS"], cell_sizes(args.cells, units), units)
 
         results = {}
+        runs = {}
+        straps = {}
+        drops = {}
         for net in NETS:
             segments = read_segments(Path(args.ir, f"{net}.current.csv"), units, kinds)
             items, pin_pieces, orphans, (straddling, snapped) = check_net(net, segments, wires[net], placed[net], vias, cut_between, instances, units)
@@ -532,11 +715,34 @@ def main():
                 print(f"    {orphan}")
             if orphans:
                 faults.append(f"{len(orphans)} {net} segments lie on no grid shape or via")
+
+            # taps and drop
+            runs[net] = read_run(args.ir, net)
+            feeds = feed_currents(net, segments, runs[net]["boxes"], units)
+            straps[net] = tap_straps(net, runs[net]["boxes"], feeds, die, units)
+            drops[net] = share_drops(runs[net], read_voltages(Path(args.ir, f"{net}.voltage.csv"), units), die, units)
+            del segments
+
         print()
-        faults += report(results, limits, [name for name, _ in layers], args.scale, args.margin, die)
+        found, worst_overall = layer_table(results, wires, placed, vias, limits, [name for name, _ in layers], args.scale, args.margin)
+        faults += found
+        print()
+        faults += tap_table(results, runs, straps, drops, limits, cut_between, args.scale)
+        print()
+        if worst_overall:
+            ratio, layer, net, x, y = worst_overall
+            print(f"worst ratio {ratio:.3f} of the LEF limit on {layer}, {net} at ({x:.3f}, {y:.3f}); allowed {args.margin:.2f}")
+        else:
+            faults.append("no grid item was checked")
     except (OSError, InputError, AttributeError, KeyError, IndexError, ValueError) as error:
         faults.append(f"cannot check: {error}")
+    return faults
 
+
+def main():
+    parser = argparse.ArgumentParser(description="Check DC current density of the VDD and VSS grid.")
+    add_arguments(parser)
+    faults = run(parser.parse_args())
     for fault in faults:
         print(f"FAIL: {fault}")
     print("current density check", "failed" if faults else "passed")
