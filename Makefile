@@ -172,10 +172,11 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_RUN     := $(HANDOFF)/run
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
 HANDOFF_SDC     := $(HANDOFF_RUN)/$(TOP)_func.sdc
 HANDOFF_VIEWS   := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
-                   $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_common.sdc
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 
 CORNER_LIBS_slow := $(SLOW_LIBS)
 CORNER_LIBS_typ  := $(TYP_LIBS)
@@ -213,10 +214,49 @@ $(HANDOFF_STAMPS): $(HANDOFF_RUN)/timing_%.sum: $(BUILD)/final.odb $(HANDOFF_SDC
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_RUN)/timing_%.sum
 	$(call run_router,flow/handoff.tcl,$(BUILD)/final,$(HANDOFF)/$(TOP),../handoff/run/timing_$*,HANDOFF_STEP=timing CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC))
 
-# constraints as they stand, with the common file that both modes source
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Stand-alone constraints of each mode. The port budgets are resolved on the
+# final layout, and the file must set the same constraints there as the
+# project's own.
+HANDOFF_SDC_STAMPS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RUN)/sdc_$(mode).sum)
+
+$(HANDOFF_SDC_STAMPS): $(HANDOFF_RUN)/sdc_%.sum: $(BUILD)/final.odb FORCE
+	@mkdir -p $(HANDOFF_RUN)
+	$(call stamp,$@,$(BUILD)/final.odb flow/handoff_sdc.tcl constraints/$(TOP)_$*.sdc constraints/$(TOP)_common.sdc $(PLATFORM_DIR)/rcx_patterns.rules $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
+
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_RUN)/sdc_%.sum
+	$(call run_router,flow/handoff_sdc.tcl,$(BUILD)/final,$(HANDOFF)/$(TOP),../handoff/run/sdc_$*,HANDOFF_STEP=sdc MODE=$* STAGE=fill HANDOFF_RUN=$(HANDOFF_RUN))
+
+# Worst slacks of the views alone, one corner a session, against the timing
+# reports of the fill stage
+HANDOFF_REFERENCE := $(REPORTS)/timing_fill
+HANDOFF_SLACKS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/slack_$(corner).txt)
+
+$(HANDOFF_SLACKS): $(HANDOFF_RUN)/slack_%.txt: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_%.spef \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+	$(call run_router,flow/handoff_sdc.tcl,$(HANDOFF)/$(TOP),$(basename $@),../handoff/run/slack_$*,HANDOFF_STEP=measure CORNER=$* MODES="$(HANDOFF_MODES)")
+
+$(HANDOFF_RUN)/timing_check.txt: $(HANDOFF_SLACKS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REFERENCE)_$(mode).txt)
+	$(call run_router,flow/handoff_sdc.tcl,$(HANDOFF_RUN)/slack,$(basename $@),../handoff/run/timing_check,HANDOFF_STEP=compare CORNERS="$(HANDOFF_CORNERS)" MODES="$(HANDOFF_MODES)" REFERENCE=$(HANDOFF_REFERENCE))
+
+handoff: $(HANDOFF_RUN)/timing_check.txt $(HANDOFF_RUN)/check.txt
+
+# One session a corner links the hand-off netlist from the kit's Liberty
+# files alone and times one path of each interface on the corner's SPEF,
+# with the constraints that the timing model was made from.
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/check_$(corner).txt)
+
+$(HANDOFF_CHECKS): $(HANDOFF_RUN)/check_%.txt: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_%.lib \
+                   $(HANDOFF_SDC) $$(CORNER_LIBS_$$*) flow/handoff_check.tcl
+	$(call run_router,flow/handoff_check.tcl,$(HANDOFF)/$(TOP),$(HANDOFF_RUN)/check,../handoff/run/check_$*,CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC))
+
+$(HANDOFF_RUN)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) scripts/check_handoff.py
+	taskset -c $(CPUS) $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --top $(TOP) \
+	    > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: check-handoff
+check-handoff: $(HANDOFF_RUN)/check.txt
 
 # ----------------------------------------------------------------------------
 # Reports
