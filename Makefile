@@ -277,6 +277,35 @@ $(BUILD)/report_%.sum: $$(STAGE_DB_$$(call stage_of,$$*)).odb FORCE
 $(REPORTS)/timing_%.txt: $(BUILD)/report_%.sum
 	$(call run_router,flow/report.tcl,$(STAGE_DB_$(call stage_of,$*)),,report_$*,STAGE=$(call stage_of,$*) MODE=$(call mode_of,$*))
 
+# clock_tree_CORNER.txt, from the final database, one corner a session. The
+# sessions' logs and stamps stay with the reports.
+CLOCK_CORNERS   := slow fast
+CLOCK_LIBS_slow := $(SLOW_LIBS)
+CLOCK_LIBS_fast := $(FAST_LIBS)
+CLOCK_STAMPS    := $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_tree_$(corner).sum)
+
+.PHONY: clock-report
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_tree_$(corner).txt)
+
+$(CLOCK_STAMPS): $(REPORTS)/clock_tree_%.sum: $(BUILD)/final.odb FORCE
+	$(call stamp,$@,$(BUILD)/final.odb flow/clock_report.tcl $(SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules $(CLOCK_LIBS_$*))
+
+$(REPORTS)/clock_tree_%.txt: $(REPORTS)/clock_tree_%.sum
+	$(call run_router,flow/clock_report.tcl,$(BUILD)/final,,../reports/clock_tree_$*,CORNER=$*)
+
+# Buffers and delay cells by the step that made them, with their share of the
+# sign-off power. The report reads the stage DEFs as they lie and names no
+# layout target, so it never starts a stage.
+SIGNOFF_POWER := build/signoff/power/instances.tsv
+
+.PHONY: buffer-report
+buffer-report:
+	@mkdir -p $(REPORTS)
+	taskset -c $(CPUS) $(PYTHON) scripts/report_buffers.py --build $(BUILD) --power $(SIGNOFF_POWER) \
+	    $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) > $(REPORTS)/buffers.txt.new \
+	    || { rm -f $(REPORTS)/buffers.txt.new; exit 1; }
+	mv $(REPORTS)/buffers.txt.new $(REPORTS)/buffers.txt
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
