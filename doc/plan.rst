@@ -45,6 +45,50 @@ clock groups. In shift mode the test controller drives both clock ports at
 25 MHz with ``scan_en`` and ``test_mode`` at 1. Every chain stays in one clock
 domain, so no lockup latch is needed.
 
+The clock trees of the final layout are listed in the following table, from
+the clock-tree report of run r23 (``make clock-report``) with extracted wires
+and the 5% late derate. Insertion delays are in ns from the clock port to the
+flip-flops' clock pins, and skew is the latest minus the earliest arrival over
+every flip-flop of the clock.
+
+========  ======  ==========  =================  =====  =======  =====  ======
+Clock     Corner  Flip-flops  Insertion delay    Skew   Buffers  Gates  Levels
+                              (min, mean, max)
+========  ======  ==========  =================  =====  =======  =====  ======
+clk_core  slow    26,473      2.581 2.655 2.868  0.288  6,547    2,212  12-16
+clk_core  fast    26,473      1.167 1.214 1.391  0.224  6,547    2,212  12-16
+clk_buf   slow    932         2.456 2.573 2.677  0.221  336      20     12-15
+clk_buf   fast    932         1.165 1.210 1.278  0.114  336      20     12-15
+========  ======  ==========  =================  =====  =======  =====  ======
+
+The SRAM clock pins lead on purpose (section 4). After the tree is built, each
+macro clock pin is moved up its own branch, through buffers only, until it is
+at least 0.4 ns ahead of the earliest register of its clock that its read data
+reaches. A port whose read data reaches no register of its own clock, the
+clk_buf write port of each record and rebuild FIFO bank, is moved 0.4 ns ahead
+of its own balanced arrival instead. The lead on the final layout is listed in
+the following table, as the register arrival minus the macro pin's arrival, in
+ns at the slow and fast corners.
+
+========  ==================================  ===========  ===========
+Clock     Macro ports and registers           Slow         Fast
+========  ==================================  ===========  ===========
+clk_core  Read ports, earliest capture        0.42 - 0.72  0.16 - 0.32
+clk_buf   Read ports, earliest capture        0.46 - 0.57  0.19 - 0.21
+clk_core  Write and index ports, launch       0.25 - 0.66  0.10 - 0.31
+clk_buf   Write ports, launch                 0.34 - 1.32  0.15 - 0.58
+========  ==================================  ===========  ===========
+
+Every read port leads its capture registers by at least the 0.4 ns that the
+read paths need at the slow corner. The lead is bounded by the tree itself,
+since a pin moves only up its own branch, and the largest, 0.72 ns at the
+shadow macros, needed no move. The clk_buf write ports of the record and
+rebuild FIFOs lead their launch registers by 0.86 to 1.32 ns at the slow
+corner, more than the 0.4 ns aimed at, because their move is judged against
+the pin's own arrival and not against these registers. That lead is taken
+from write paths that have a whole clk_buf period less the macro's setup, and
+every path met timing at sign-off in run r23.
+
 Each domain has its own active-low reset, asserted asynchronously and released
 through a reset synchronizer in its domain. In test mode the synchronizer
 outputs are replaced by the reset port. The domain that keeps running never
