@@ -472,6 +472,24 @@ Total                  240.36 mW
 Of the total, 153.20 mW is internal power of the cells, 87.11 mW switching
 power of the nets and 0.04 mW leakage. The window takes 24.81 nJ.
 
+The window is the peak that the specification describes, with most compare
+rows toggling every cycle. The toggle counts of the sign-off activity over the
+window, read by ``scripts/report_taps.py``, give the mean toggles per cycle of
+the two registers of each compare row that are listed in the following
+table, which is also the share of rows whose register toggles in a cycle.
+
+=======  ======================  ======  ===============  =================
+Channel  Register                Rows    Toggle in every  Toggles per cycle
+                                         cycle
+=======  ======================  ======  ===============  =================
+0        Compare result (equal)  1,024   816              0.823
+0        Match                   1,024   238              0.392
+1        Compare result (equal)  1,024   388              0.778
+1        Match                   1,024   152              0.473
+Both     Compare result (equal)  2,048   1,204            0.801
+Both     Match                   2,048   390              0.432
+=======  ======================  ======  ===============  =================
+
 These figures are estimates. The activity comes from a simulation without cell
 delays, so glitch power is left out, and the macros' power rests on their
 typical Liberty alone. No other corner was analysed. The currents and drops of
