@@ -679,7 +679,11 @@ exceptions with their comments. Each port budget is a ``set_input_delay`` or
 pin nearest the tree's mean arrival. The files therefore hold for this layout
 only. Each file is read back in the session and must give the same
 constraints as the project's on the final layout. The files time the block's
-netlist with its SPEF. A chip timing with the timing models applies the
+netlist with its SPEF, and a timer that reads them must accept
+``-reference_pin``. A fresh session that reads only the netlist, the SPEF of
+one corner and these files gives the worst setup and hold slack of the
+flow's own reports of the final layout in both modes at all three corners,
+0.000 ns apart (run r23, ``handoff/run/timing_check.txt``). A chip timing with the timing models applies the
 chip's constraints to the block's ports.
 
 10.6 Layout

@@ -445,6 +445,13 @@ Current density, Metal5     0.314             0.70
 Current density, vias       0.133 (TopVia1)   0.70
 ==========================  ================  ===========
 
+The taps do not share the load evenly as the sizing assumed. In run r23
+taps 1 and 3, around the match arrays, carry 68 to 74 mA at 1.25 times the
+peak and the end taps 24 to 26 mA, measured at the feed points of the drop
+analysis. A tap strap at 74 mA stands at 0.027 of its limit and its TopVia1
+stack at 0.088, so the even-share sizing holds with a wide margin. The
+figures of each tap are in section 4 of the integration notes.
+
 The power figure leaves out glitch power and rests on the macros' typical
 Liberty, so it and the figures derived from it are estimates.
 
