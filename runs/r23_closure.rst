@@ -129,8 +129,13 @@ section gives the figures and the reasoning.
 
 The trees hold 17 buffers that drive no pin, 6 on clk_core and 11 on
 clk_buf (for example ``clkbuf_leaf_285_clk_core``). They cost area and a
-little clock power and serve nothing. Where they come from was not traced,
-and they stay in the layout as a listed weakness.
+little clock power and serve nothing. A one-off trace of the final DEF,
+not kept as a script, found each of them on a branch whose net a few levels
+up now drives a moved SRAM clock pin: the early-clock step of the clock-tree
+stage reconnects the macro pin up its branch and leaves the buffers that fed
+it before without a load. Deleting such buffers in that step would remove
+them, but it changes the layout from the clock tree on and was not done for
+this release, so they stay as a listed weakness.
 
 5 Buffers by cause
 ==================
