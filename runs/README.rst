@@ -72,6 +72,10 @@ r22   fill      +0.444   0.0       +0.096  140       0      -         Twelve fil
                                                                        fails the kit's 5 um filler maximum
 r23   fill      +0.440   0.0       +0.096  140       0      -         Fill shapes within 5 um, Metal2 and Metal3 over
                                                                        35%; whole sign-off ends in SIGNOFF PASS
+r23   fill      +0.440   0.0       +0.096  140       0      -         Same layout, release bars with the die area goal
+                                                                       of the locked limits; SIGNOFF PASS, 31 checks
+r23   fill      +0.440   0.0       +0.096  140       0      -         Release 1.0: fresh checkout of 4f5bb05 rebuilds
+                                                                       the layout; whole and release runs pass
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
 
 Hold is the worst of the corners that the run repaired (slow only before
@@ -102,6 +106,10 @@ Record                              Decision
 ``r21_fill.rst``                    Metal fill, the fill-aware ECO stage and its second pass
 ``r23_fill_density.rst``            Fill shapes that meet the global density of Metal1 to
                                     Metal5, and the extra DRC rules on the filled GDS
+``r23_closure.rst``                 Die area goal, release bars on the filled layout, clock
+                                    trees, buffers by cause and the parallel CI
+``release_1.0.rst``                 Release 1.0 from a fresh checkout, its whole and
+                                    release runs against the README's figures
 ==================================  ==========================================================
 
 3 Continuous integration
@@ -158,6 +166,16 @@ violations, functional setup +0.440 ns and hold +0.096 ns at the fast corner
 with the fill extracted, 0 mismatches on all 16 scan chains, and the fill
 stage's netlist proved equal to the RTL.
 
+A tenth clean pass at commit ``c4f7d4c``, from a clean clone with an empty
+home folder on the same 15-core host as the ninth, ran its steps side by
+side on pinned cores and passed in 35.1 minutes, against the aim of 30. The
+bench group took 18.7 minutes beside the flow, and the critical path was the
+flow to the fill stage (13.2 minutes) followed by the sign-off routing check
+(21.9 minutes), which runs its six sessions one after another. The flow
+rebuilt the r23 DEF byte for byte, with setup +0.440 ns and hold +0.096 ns
+with the fill extracted, and the proof ended EQUIVALENT
+(``r23_closure.rst``, section 6).
+
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
 The same from a clean clone of commit ``63d05cd`` took 34.4 minutes, rebuilt
@@ -189,3 +207,10 @@ Setup and hold slack, the static drop (VDD 0.622%, VSS 0.646%), the power
 The scan shift (16 of 16 chains, 0 mismatches), final-netlist BIST (16 macros
 passed, none failed), reset and current-density checks (worst ratio 0.643)
 passed in the same run.
+
+``make signoff`` from a fresh checkout of commit ``4f5bb05``, with an empty
+build folder and the locked limits beside it, took 92.0 minutes, rebuilt the
+r23 DEF and hand-off netlist byte for byte, and ended in SIGNOFF PASS with 31
+checks, the lock, goals and record checks included. The scan shift,
+final-netlist BIST, reset, current-density and new hand-off checks passed in
+the same run. This is release 1.0 (``release_1.0.rst``).
