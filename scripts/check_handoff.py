@@ -43,6 +43,15 @@ def bits(name, high, low):
     return [f"{name}[{index}]" for index in range(high, low + step, step)]
 
 
+def statement(table, text, where):
+    """Kind and fields of a line, from the first pattern of the table that matches it whole."""
+    for pattern, kind in table:
+        found = re.fullmatch(pattern, text)
+        if found:
+            return kind, found.groups()
+    raise InputError(f"{where}: unparsed line: {text}")
+
+
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
@@ -143,13 +152,7 @@ def read_lef(path, top):
         text = " ".join(raw.split("#", 1)[0].split())
         if not text:
             continue
-        for pattern, kind in LEF_STATEMENTS:
-            found = re.fullmatch(pattern, text)
-            if found:
-                break
-        else:
-            raise InputError(f"{path}:{number}: unparsed line: {text}")
-        values = found.groups()
+        kind, values = statement(LEF_STATEMENTS, text, f"{path}:{number}")
         if kind == "macro":
             if macro is not None or values[0] != top:
                 raise InputError(f"{path}:{number}: macro {values[0]} where one macro {top} is expected")
@@ -525,13 +528,7 @@ SESSION_LINES = [
 def read_session(path, corner):
     session = {"liberty": [], "arcs": []}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        for pattern, kind in SESSION_LINES:
-            found = re.fullmatch(pattern, line.strip())
-            if found:
-                break
-        else:
-            raise InputError(f"{path}:{number}: unparsed line: {line}")
-        values = found.groups()
+        kind, values = statement(SESSION_LINES, line.strip(), f"{path}:{number}")
         if kind == "liberty":
             session["liberty"].append(values[0])
         elif kind == "arc":
