@@ -192,12 +192,11 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(HANDOFF_RUN)/abstract.sum
 
 # A timing model counts the port driver of set_driving_cell into each of its
 # arcs, so the models are made from a copy of the functional constraints
-# without those lines.
-$(HANDOFF_RUN)/$(TOP)_common.sdc: constraints/$(TOP)_common.sdc
+# without those lines. The copy is taken from the hand-off constraints, whose
+# reference pins were resolved once on the layout, so that every session
+# times the port budgets from the same registers.
+$(HANDOFF_SDC): $(HANDOFF)/$(TOP)_func.sdc
 	@mkdir -p $(HANDOFF_RUN)
-	cp $< $@
-
-$(HANDOFF_SDC): $(SDC_FUNC) $(HANDOFF_RUN)/$(TOP)_common.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
 	@if grep -n set_driving_cell $@.new; then echo "set_driving_cell left in $@.new"; exit 1; fi
 	mv $@.new $@
@@ -209,10 +208,10 @@ HANDOFF_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/timing_$(co
 
 $(HANDOFF_STAMPS): $(HANDOFF_RUN)/timing_%.sum: $(BUILD)/final.odb $(HANDOFF_SDC) FORCE
 	@mkdir -p $(HANDOFF_RUN)
-	$(call stamp,$@,$(BUILD)/final.odb flow/handoff.tcl $(HANDOFF_SDC) $(HANDOFF_RUN)/$(TOP)_common.sdc $(PLATFORM_DIR)/rcx_patterns.rules $(CORNER_LIBS_$*))
+	$(call stamp,$@,$(BUILD)/final.odb flow/handoff.tcl scripts/derate_model.py $(HANDOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $(CORNER_LIBS_$*))
 
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_RUN)/timing_%.sum
-	$(call run_router,flow/handoff.tcl,$(BUILD)/final,$(HANDOFF)/$(TOP),../handoff/run/timing_$*,HANDOFF_STEP=timing CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC))
+	$(call run_router,flow/handoff.tcl,$(BUILD)/final,$(HANDOFF)/$(TOP),../handoff/run/timing_$*,HANDOFF_STEP=timing CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) PYTHON=$(PYTHON))
 
 # Stand-alone constraints of each mode. The port budgets are resolved on the
 # final layout, and the file must set the same constraints there as the
@@ -238,7 +237,7 @@ $(HANDOFF_SLACKS): $(HANDOFF_RUN)/slack_%.txt: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(
 $(HANDOFF_RUN)/timing_check.txt: $(HANDOFF_SLACKS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REFERENCE)_$(mode).txt)
 	$(call run_router,flow/handoff_sdc.tcl,$(HANDOFF_RUN)/slack,$(basename $@),../handoff/run/timing_check,HANDOFF_STEP=compare CORNERS="$(HANDOFF_CORNERS)" MODES="$(HANDOFF_MODES)" REFERENCE=$(HANDOFF_REFERENCE))
 
-handoff: $(HANDOFF_RUN)/timing_check.txt $(HANDOFF_RUN)/check.txt
+handoff: $(HANDOFF_RUN)/timing_check.txt $(HANDOFF_RUN)/check.txt $(HANDOFF_RUN)/abstract_compare.txt
 
 # One session a corner links the hand-off netlist from the kit's Liberty
 # files alone and times one path of each interface on the corner's SPEF,
@@ -257,6 +256,19 @@ $(HANDOFF_RUN)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) scripts/check_hando
 
 .PHONY: check-handoff
 check-handoff: $(HANDOFF_RUN)/check.txt
+
+# A release must replace release 1.0 in place: same outline, pins, tap straps
+# and supply grid in the abstract.
+ABSTRACT_REFERENCE := tests/cases/abstract_1.0.txt
+
+$(HANDOFF_RUN)/abstract_compare.txt: $(HANDOFF)/$(TOP).lef $(ABSTRACT_REFERENCE) scripts/compare_abstracts.py
+	taskset -c $(CPUS) $(PYTHON) scripts/compare_abstracts.py --reference $(ABSTRACT_REFERENCE) $< \
+	    > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: compare-abstract
+compare-abstract: $(HANDOFF_RUN)/abstract_compare.txt
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -637,14 +637,28 @@ outputs, and the insertion delay of both trees as clock tree path arcs.
 power data and no shift mode, and the paths inside the block, the crossings
 among them, are not in them.
 
-The setup and hold arcs of the inputs carry the block's 5% derate, but the
-clock-to-output arcs are written without it, as the model writer gives them.
-A chip timing that does not derate the block's output arcs itself therefore
-sees them up to 0.20 ns early at the slow corner (``cmp_data[0]``, 3.989 ns
-nominal against 4.189 ns derated). The chip applies its late derate to these
-arcs, and not again to the input arcs. The project's hand-off check compares
-one arc of each interface with the block's own timing at each corner
-(``make check-handoff``).
+Every arc of the models carries the block's 5% derate: the setup and hold
+arcs of the inputs as the model writer gives them, and the clock-to-output
+arcs scaled by ``scripts/derate_model.py``, since the writer leaves those
+nominal. The late tables are scaled by 1.05 and the early ones by 0.95, which
+is exact because the constraints put one factor a side on every cell and
+wire. The chip therefore applies no derate of its own to the block's arcs.
+The models of release 1.0 had nominal output arcs, up to 0.20 ns early at
+the slow corner. The project's hand-off check compares one arc of each
+interface with the block's own derated and nominal timing at each corner
+(``make check-handoff``), and fails on an output arc that matches the nominal
+time.
+
+A release with a new clock tree changes the insertion delay and the port arcs
+of the models while its abstract stays the same, so the models and
+constraints of each release replace those of the one before, and the chip
+is timed again with them.
+
+The model sessions read the hand-off constraints of section 10.5, whose port
+budgets name their reference pins, so every corner counts the budgets from
+the same registers. In release 1.0 each corner's session chose its own
+register, and at the typical corner several lay within a femtosecond of the
+mean arrival, so two sessions could differ by 0.05 ns of worst setup slack.
 
 The sessions that wrote the models read +0.440 ns setup at the slow corner and
 +0.096 ns hold at the fast corner, the flow's figures with the fill (run r23).

@@ -170,9 +170,9 @@ proc time_arcs {arcs} {
     return $values
 }
 
-# The model's clock-to-output arcs are nominal delays, which the top derates
-# like those of any cell, while its setup and hold arcs hold the block's
-# derates. Every arc is therefore timed again without the derates.
+# Every arc of the model carries the block's derates. Each is also timed
+# without them, so that a model arc left nominal is told from one that is
+# off for another reason.
 set derated [time_arcs $arcs]
 unset_timing_derate
 set nominal [time_arcs $arcs]

@@ -414,7 +414,7 @@ def liberty_pins(cell):
     return pins
 
 
-def check_liberty(path, corner, netlist, session, faults, notes, optimism):
+def check_liberty(path, corner, netlist, session, faults, notes):
     library = read_liberty(path)
     top = netlist["top"]
     cells = library.find("cell")
@@ -450,13 +450,12 @@ def check_liberty(path, corner, netlist, session, faults, notes, optimism):
                  f"from which no path of the functional constraints starts")
 
     # Arcs against the block
-    # Setup and hold arcs hold the block's derates, and clock-to-output arcs
-    # are nominal delays for the top to derate, so each is compared with the
-    # block's time of its own kind.
+    # Every arc must carry the block's derates. A clock-to-output arc that
+    # matches the nominal time instead is named as such, since the model
+    # writer leaves these arcs nominal.
     compared = 0
     for arc in session["arcs"]:
-        interface, port, clock, kind, rise_fall, derated, nominal, slew, clock_slew, load = arc
-        block = derated if kind in ("setup", "hold") else nominal
+        interface, port, clock, kind, rise_fall, block, nominal, slew, clock_slew, load = arc
         timing_type, early = CHECK_TYPES[kind]
         groups = [timing for timing in pins.get(port, Group("pin", [])).find("timing")
                   if timing.attributes.get("related_pin") == clock and timing.attributes.get("timing_type") == timing_type
@@ -473,13 +472,14 @@ def check_liberty(path, corner, netlist, session, faults, notes, optimism):
                  "input_net_transition": clock_slew, "total_output_net_capacitance": load}
         model = table_value(tables[0], templates, point)
         difference = model - block
-        verdict = "" if abs(difference) <= TOLERANCE else "  MISMATCH"
-        derating = "" if kind in ("setup", "hold") else f"  derated {derated:8.5f}"
+        underated = kind in ("late", "early") and abs(model - nominal) <= TOLERANCE
+        verdict = "" if abs(difference) <= TOLERANCE else "  NOT DERATED" if underated else "  MISMATCH"
         print(f"  arc {interface:<10} {port:<13} {clock:<8} {kind:<5} {rise_fall:<4} "
-              f"model {model:9.5f}  block {block:9.5f}  difference {difference:+8.5f} ns{derating}{verdict}")
-        if kind in ("late", "early"):
-            optimism.append(((derated - model) if kind == "late" else (model - derated), corner, port, kind, rise_fall))
-        if verdict:
+              f"model {model:9.5f}  block {block:9.5f}  difference {difference:+8.5f} ns  nominal {nominal:8.5f}{verdict}")
+        if underated and verdict:
+            faults.append(f"{corner} {kind} {rise_fall} arc of {port} is not derated: model {model:.5f} ns, "
+                          f"block {block:.5f} ns derated and {nominal:.5f} ns nominal")
+        elif verdict:
             faults.append(f"{corner} {kind} {rise_fall} arc of {port}: model {model:.5f} ns, "
                           f"block {block:.5f} ns, beyond {TOLERANCE * 1000:g} ps")
         compared += 1
@@ -564,11 +564,8 @@ def check_session(session, corner, log, faults, notes):
         notes.append(f"the SPEF leaves out the {dangling} nets that drive no load, such as unused tie cell "
                      f"outputs and macro read data bits")
 
-    # The port budgets count from the register nearest the mean clock
-    # arrival, and where several lie within a femtosecond of it the choice,
-    # and with it the reconvergence credit of port paths, can differ between
-    # sessions. A change of worst slack is therefore reported, not failed;
-    # the arcs do not depend on the budgets.
+    # Both sessions read the same copy of the hand-off constraints, whose port
+    # budgets name their reference pins, so their worst slacks must agree.
     text = Path(log).read_text()
     model = {label: float(value) for label, value in
              re.findall(rf"handoff: {corner}\s+(setup|hold)\s+worst slack\s+(\S+) ns", text)}
@@ -578,10 +575,9 @@ def check_session(session, corner, log, faults, notes):
     if set(model) != {"setup", "hold"}:
         faults.append(f"{log} holds no worst slacks of the {corner} model session")
     elif abs(model["setup"] - setup) > SLACK_TOLERANCE or abs(model["hold"] - hold) > SLACK_TOLERANCE:
-        notes.append(f"the {corner} worst slacks of the check session (setup {setup:.3f}, hold {hold:.3f} ns) "
-                     f"differ from those of the model session (setup {model['setup']:.3f}, hold "
-                     f"{model['hold']:.3f} ns); the port budgets count from a register chosen among several "
-                     f"within a femtosecond of the mean clock arrival, so the choice can change between sessions")
+        faults.append(f"the {corner} worst slacks of the check session (setup {setup:.3f}, hold {hold:.3f} ns) "
+                      f"differ from those of the model session (setup {model['setup']:.3f}, hold "
+                      f"{model['hold']:.3f} ns)")
 
 
 # ----------------------------------------------------------------------------
@@ -700,22 +696,16 @@ def main():
 
         check_abstract(views / f"{args.top}.lef", netlist, faults, notes)
 
-        optimism = []
         for corner in args.corners:
             session = read_session(f"{sessions}_{corner}.txt", corner)
             check_session(session, corner, logs / f"timing_{corner}.log", faults, notes)
-            check_liberty(views / f"{args.top}_{corner}.lib", corner, netlist, session, faults, notes, optimism)
+            check_liberty(views / f"{args.top}_{corner}.lib", corner, netlist, session, faults, notes)
             check_spef(views / f"{args.top}_{corner}.spef", netlist, faults)
 
         notes.append("the SPEF has no node of the metal fill, whose coupling the extraction wrote as capacitance "
                      "to ground, so a top-level extraction must not count the block's fill again")
         notes.append("the timing model was made without set_driving_cell, so its input arcs and clock tree delays "
                      "leave out the port drivers, which the top's own timing supplies")
-        if optimism:
-            gap, corner, port, kind, rise_fall = max(optimism)
-            notes.append(f"the model's clock-to-output arcs are nominal delays, without the block's on-chip variation "
-                         f"derates that its setup and hold arcs include; the top must derate them as cell delays, or "
-                         f"they are up to {gap:.3f} ns optimistic ({kind} {rise_fall} at {port}, {corner} corner)")
         notes.append("the model carries early clock-to-output times in the rising_edge groups with sdf_cond, "
                      "and late times in those without")
     except (OSError, ValueError, KeyError, IndexError, InputError) as error:
