@@ -145,17 +145,17 @@ if {$env(PLACE_STEP) eq "detail"} {
 }
 
 # ----------------------------------------------------------------------------
-# Restart broadcast
+# Planned fanout trees
 # ----------------------------------------------------------------------------
 # The restart of each channel's match loop reaches every compare row in the
 # same cycle, so it is built here as a balanced tree from its gate at the
 # array's centre, in place of the buffers of synthesis: each level groups its
 # loads by halving their box along its longer side into groups of 8 at most,
-# the fanout limit, and drives each group from a buffer at its centre. Its
-# nets are kept from the repairs, which still size its buffers. Buffers and
-# nets take different prefixes (restart_buffer_, restart_net_), because a
-# netlist with a cell and a wire of one name cannot be read back.
-set broadcast_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+# the fanout limit, and drives each group from a buffer at its centre. The
+# byte broadcast and scan_en get trees of the same kind. Their nets are kept
+# from the repairs, which still size their buffers. Buffers and nets take
+# different prefixes (restart_buffer_, restart_net_), because a netlist with
+# a cell and a wire of one name cannot be read back.
 set broadcast_fanout 8
 
 proc is_repeater {inst} {
@@ -251,17 +251,20 @@ proc split_groups {items count} {
                    [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
-proc build_broadcast {driver loads prefix} {
+# Tree over the loads, named BASE_buffer_PREFIX_LEVEL_INDEX, with SIZES per
+# level. It stops once ROOM items are left for the driver, or after LEVELS
+# levels where LEVELS is above 0.
+proc build_broadcast {driver loads base prefix sizes room {levels 0}} {
     set items [lmap iterm $loads {list {*}[centre_of [$iterm getInst]] $iterm}]
     set level 0
-    while {[llength $items] > $::broadcast_fanout} {
-        set master [[ord::get_db] findMaster [lindex $::broadcast_sizes [expr {min($level, [llength $::broadcast_sizes] - 1)}]]]
+    while {[llength $items] > $room && ($levels == 0 || $level < $levels)} {
+        set master [[ord::get_db] findMaster [lindex $sizes [expr {min($level, [llength $sizes] - 1)}]]]
         set groups [split_groups $items [expr {([llength $items] + $::broadcast_fanout - 1) / $::broadcast_fanout}]]
         set items {}
         set index 0
         foreach group $groups {
-            set buffer [odb::dbInst_create $::block $master restart_buffer_${prefix}_${level}_$index]
-            set net [odb::dbNet_create $::block restart_net_${prefix}_${level}_$index]
+            set buffer [odb::dbInst_create $::block $master ${base}_buffer_${prefix}_${level}_$index]
+            set net [odb::dbNet_create $::block ${base}_net_${prefix}_${level}_$index]
             set x [expr {round([tcl::mathfunc::mean {*}[lmap item $group {lindex $item 0}]])}]
             set y [expr {round([tcl::mathfunc::mean {*}[lmap item $group {lindex $item 1}]])}]
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -272,6 +275,7 @@ proc build_broadcast {driver loads prefix} {
                 $iterm disconnect
                 $iterm connect $net
             }
+            $net setDoNotTouch 1
             lappend items [list $x $y [$buffer findITerm A]]
             incr index
         }
@@ -290,6 +294,7 @@ proc tcl::mathfunc::mean {args} {
 }
 
 if {$env(PLACE_STEP) eq "detail"} {
+    set restart_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
     foreach channel {0 1} {
         set root [restart_root $channel]
         set restart [[output_of $root] getNet]
@@ -311,13 +316,10 @@ if {$env(PLACE_STEP) eq "detail"} {
         [$inverter findITerm A] connect $restart
         [$inverter findITerm Y] connect $restart_inverted
 
-        set true_levels     [build_broadcast $restart $true $channel]
-        set inverted_levels [build_broadcast $restart_inverted $inverted ${channel}_inverted]
-        foreach net [concat $restart [lmap net [$block getNets] {
-            expr {[string match restart_net_${channel}_* [$net getName]] ? $net : [continue]}
-        }]] {
-            $net setDoNotTouch 1
-        }
+        set true_levels     [build_broadcast $restart $true restart $channel $restart_sizes 8]
+        set inverted_levels [build_broadcast $restart_inverted $inverted restart ${channel}_inverted $restart_sizes 8]
+        $restart setDoNotTouch 1
+        $restart_inverted setDoNotTouch 1
         foreach net $old_nets {
             odb::dbNet_destroy $net
         }
@@ -325,6 +327,82 @@ if {$env(PLACE_STEP) eq "detail"} {
             $channel [$root getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $repeaters] \
             [llength $true] $true_levels [llength $inverted] $inverted_levels]
     }
+
+    # Byte broadcast: each segment's byte register drives 32 history
+    # multiplexers and 32 compare gates a bit, so a tree of 8 leaves and one
+    # driver replaces the 12 or so buffers a bit that synthesis and fanout
+    # repair left. The next flop's scan input stays on the register's own net.
+    set byte_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    set byte_registers 0
+    set byte_removed   0
+    set byte_flops [lmap inst [$block getInsts] {
+        expr {[string match "*segment_byte*" [$inst getName]] && [$inst findITerm Q] ne "NULL" ? $inst : [continue]}
+    }]
+    foreach inst $byte_flops {
+        set byte [[$inst findITerm Q] getNet]
+        lassign [repeater_loads $byte 0] loads repeaters
+        set old_nets [lmap repeater $repeaters {[output_of $repeater] getNet}]
+        foreach repeater $repeaters {
+            odb::dbInst_destroy $repeater
+        }
+        foreach net $old_nets {
+            odb::dbNet_destroy $net
+        }
+
+        set direct {}
+        set true {}
+        set inverted {}
+        foreach load $loads {
+            lassign $load iterm parity
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend direct $iterm
+            } elseif {$parity} {
+                lappend inverted $iterm
+            } else {
+                lappend true $iterm
+            }
+        }
+        foreach iterm $direct {
+            $iterm disconnect
+            $iterm connect $byte
+        }
+        set prefix [string trim [regsub -all {[^0-9]+} [$inst getName] _] _]
+        set room [expr {$broadcast_fanout - [llength $direct]}]
+        if {[llength $inverted]} {
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] byte_inverter_$prefix]
+            set byte_inverted [odb::dbNet_create $block byte_net_${prefix}_inverted]
+            $inverter setLocation {*}[centre_of $inst]
+            $inverter setPlacementStatus PLACED
+            [$inverter findITerm A] connect $byte
+            [$inverter findITerm Y] connect $byte_inverted
+            build_broadcast $byte_inverted $inverted byte ${prefix}_inverted $byte_sizes $broadcast_fanout
+            $byte_inverted setDoNotTouch 1
+            incr room -1
+        }
+        build_broadcast $byte $true byte $prefix $byte_sizes $room
+        incr byte_registers
+        incr byte_removed [llength $repeaters]
+    }
+    puts "place: byte broadcast from $byte_registers registers, $byte_removed repeaters removed"
+
+    # scan_en: three levels of the same tree reach every scan enable pin, and
+    # fanout repair joins their 50 or so roots to the port.
+    set enable [[$block findBTerm scan_en] getNet]
+    lassign [repeater_loads $enable 0] loads repeaters
+    if {[llength $repeaters]} {
+        error "place: scan_en has [llength $repeaters] repeaters before its tree"
+    }
+    set levels [build_broadcast $enable [lmap load $loads {lindex $load 0}] scan_enable tree \
+        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $broadcast_fanout 3]
+    # The tree keeps its sizes: setup repair, to which shift paths at 25 MHz
+    # look idle, took every buffer down to buf_1 in run b13 and left 2.6 ns
+    # slews at the leaves.
+    foreach inst [$block getInsts] {
+        if {[string match scan_enable_buffer_tree_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    puts "place: scan_en tree over [llength $loads] pins in $levels levels"
     global_connect
 }
 

@@ -17,7 +17,7 @@ BUFFER   = re.compile(r"sg13g2_buf_\d+$")
 DELAY    = re.compile(r"sg13g2_dly\w+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
-CLASSES = ["synthesis", "port buffers", "restart tree", "clock tree",
+CLASSES = ["synthesis", "port buffers", "restart tree", "byte broadcast", "scan enable tree", "clock tree",
            "design repair", "setup repair", "hold repair", "ECO repair"]
 
 # A cell is classed by the stage from which it stays in the layout and by its
@@ -27,6 +27,8 @@ DESIGN_REPAIR = r"(load_slew|max_cap|max_length|fanout)\d+"
 RULES = [
     ("6_place",  r"(input|output)\d+",             "port buffers",  "buffer_ports"),
     ("6_place",  r"restart_(buffer|inverter)_\w+", "restart tree",  "restart tree of place.tcl"),
+    ("6_place",  r"byte_(buffer|inverter)_\w+",    "byte broadcast", "byte tree of place.tcl"),
+    ("6_place",  r"scan_enable_buffer_\w+",        "scan enable tree", "scan_en tree of place.tcl"),
     ("6_place",  DESIGN_REPAIR,                    "design repair", "repair_design"),
     ("6_place",  r"(rebuffer|remap)\d+",           "setup repair",  "repair_timing -setup"),
     ("6_place",  r"hold\d+",                       "hold repair",   "repair_timing -setup"),
