@@ -63,7 +63,7 @@ proc repair_pass {pass} {
     repair_timing -setup -setup_margin 0.4
     repair_timing -hold -hold_margin 0.05
 
-    # Setup repair sizes buffers down, and in run b13 left a buf_1 on a
+    # Setup repair sizes buffers down, and in run r24 left a buf_1 on a
     # 389 fF net, so capacitance and slew are repaired once more.
     repair_design -cap_margin 15 -slew_margin 15
 

@@ -395,7 +395,7 @@ if {$env(PLACE_STEP) eq "detail"} {
     set levels [build_broadcast $enable [lmap load $loads {lindex $load 0}] scan_enable tree \
         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $broadcast_fanout 3]
     # The tree keeps its sizes: setup repair, to which shift paths at 25 MHz
-    # look idle, took every buffer down to buf_1 in run b13 and left 2.6 ns
+    # look idle, took every buffer down to buf_1 in run r24 and left 2.6 ns
     # slews at the leaves.
     foreach inst [$block getInsts] {
         if {[string match scan_enable_buffer_tree_* [$inst getName]]} {
