@@ -35,7 +35,7 @@ RULES = [
     ("7_cts",    r"clkbuf_\w+",                    "clock tree",    "clock_tree_synthesis"),
     ("7_cts",    r"(rebuffer|remap)\d+",           "setup repair",  "repair_timing -setup"),
     ("7_cts",    r"hold\d+",                       "hold repair",   "repair_timing -setup, -hold"),
-    ("8_groute", r"(rebuffer|remap)\d+",           "setup repair",  "repair_timing -setup"),
+    ("8_groute", r"(rebuffer|remap|fanout|load_slew|max_cap|max_length)\d+", "setup repair", "repair_timing -setup"),
     ("8_groute", r"hold\d+",                       "hold repair",   "repair_timing -setup, -hold"),
     ("10_eco",   DESIGN_REPAIR,                    "ECO repair",    "repair_design"),
     ("10_eco",   r"(rebuffer|remap)\d+",           "ECO repair",    "repair_timing -setup"),
