@@ -14,8 +14,10 @@ cases through it. Each row below is a fault that was shown with a failing case,
 the fix that the specification now carries, and the test or run that covers
 it. DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come
 from a second review of the amended plan, DR-18 to DR-23 from the Murphi models,
-DR-24 and DR-25 from the testbench, and DR-26 from the scan bench. Every row
-names the test or run that covers it.
+DR-24 and DR-25 from the testbench, and DR-26 from the scan bench. DR-27 to
+DR-35 come from a review of the power and area recovery of section 11 of the
+plan, made before its flow changes. Every row names the test or run that
+covers it.
 
 The faults are listed in the following table.
 
@@ -230,3 +232,82 @@ The faults are listed in the following table.
        scan bench holds the enables at 0 to keep its own models quiet.
      - Scan shift bench ``tb/aldc_scan_tb.sv`` (shift through all 16 chains
        passes with the enables held)
+   * - DR-27
+     - The recovery plan gives no power estimate per change. Merging the row
+       leaves, ordering the scan chains and the scan_en tree remove cells that
+       toggle rarely or never, and together save under 1.5 mW of the 19.4 mW
+       that the 221 mW target needs.
+     - high
+     - Section 11.3 now states the expected power of each change. The target
+       stays as the owner set it and is listed as open.
+     - Runs r24 and r26 (243.68 and 245.93 mW, ``runs/r24_recovery.rst``)
+   * - DR-28
+     - The buffer target of 27,000 is met only if most of the 2,344 hold cells
+       at scan data pins go: with the planned trees alone the count is about
+       29,000.
+     - medium
+     - Scan order by clock leaf is part of the plan, and the hold cells are
+       counted by class in the buffer report.
+     - Run r24 (1,502 hold repair cells, 26,612 in all)
+   * - DR-29
+     - The floor formula f(n) = n/8 + n/64 + ... is the count of a balanced
+       tree, not a lower bound. A driver of 8 pins with buffers of fanout 8
+       needs only ceil((n - 8) / 7) buffers, 146 for a restart tree of 1,028
+       loads and 3,914 for scan_en.
+     - low
+     - Section 11.2 gives the lower bound and the balanced count apart.
+     - Section 11.2 against the buffer report of run r24
+   * - DR-30
+     - The plan says the clock gate cannot drive its eight flip-flops within
+       the clock slew limit, but an ``sg13g2_slgcp_1`` drives them at about
+       100 ps at the typical corner, inside the 150 ps that sign-off allows.
+       The floor of one leaf per row gate is the flow's 92 ps aim.
+     - low
+     - Section 11.2 names the leaf behind a row gate as a choice of the flow,
+       kept because its delay is balanced by the tree builder.
+     - Clock report of run r24 (levels and slews of the row leaves)
+   * - DR-31
+     - The changes are judged at the clock-tree or placement stage, but the
+       clock report and the buffer report read the final layout and the power
+       of a sign-off run of the same layout, so a stage judgement needs the
+       whole flow and a power run.
+     - medium
+     - Every run of the recovery runs to the fill stage and gets a power run
+       of its own.
+     - Runs r24 to r26, each with ``--only power,slack,electrical``
+   * - DR-32
+     - The floorplan check follows the chains in the placed DEF, while the
+       scan order by clock leaf changes them at the clock-tree stage. A chain
+       that the reorder ends in a synchronizer's first stage, or joins across
+       clock domains, would pass the check.
+     - medium
+     - The reorder keeps each chain's flip-flops and its clock domain, and
+       never moves a synchronizer's first stage to a chain's end.
+       ``make scan-check`` on the final netlist must pass.
+     - Open: ``make scan-check`` was not run on runs r24 to r27
+   * - DR-33
+     - The drop-in check compares only the abstract. A new clock tree moves the
+       insertion delay and the port arcs of the timing models, so a chip
+       timed with the models of release 1.0 is not timed right with the block
+       of release 1.1.
+     - medium
+     - The integration notes state that the timing models and constraints of
+       release 1.1 replace those of release 1.0, and the chip is timed again.
+     - Hand-off check of run r26 (``runs/r24_recovery.rst``, section 4)
+   * - DR-34
+     - The merge of leaves in the script reaches every clock gate with up to 8
+       sinks, on clk_buf too, not only the row byte gates of the plan. The
+       skew limit names only clk_core at the slow corner.
+     - low
+     - Section 11.3 names every gate with 8 sinks or fewer, and section 11.4
+       bounds the skew of both clocks at the slow and fast corners.
+     - Clock reports of runs r24 and r26 at the slow and fast corners
+   * - DR-35
+     - Power recovery by sizing is not specified. Run after the ECO's first
+       pass it would give away the margin that the second pass needs, and
+       it must not reach the clock trees or the planned trees.
+     - medium
+     - Section 11.3 places the recovery at global route, after setup repair
+       and before hold repair, with the 0.3 ns margin, and keeps the trees'
+       nets from it.
+     - Run r26 (measured together with the buf_4 leaves only)

@@ -537,3 +537,135 @@ extracts the routed wires with the fill in place and repairs them to its
 margin of section 9. It takes the fill out again before any net is rerouted,
 and the fill stage puts it back. Run r23 ends at +0.440 ns in the flow with
 the fill.
+
+11 Power and area recovery
+==========================
+
+Release 1.0 (run r23) spends 240.36 mW in the peak window at the typical
+corner and holds 34,089 buffers and delay cells, 11.3% of the cell area and
+34.9% of the peak power. Most of them were added by the flow's stock steps
+rather than planned. This section sets out where that power and area go,
+what each change of release 1.1 removes, and what it must not cost.
+
+11.1 Where the buffers go
+-------------------------
+
+The buffers of run r23 by the step that made them are listed in the following
+table (``make buffer-report``), with a one-off trace of the final nets for the
+trees that they form.
+
+==========================  =======  ========  ==========================================
+Tree or step                Cells    Power mW  Note
+==========================  =======  ========  ==========================================
+Clock trunks, both clocks   1,491    32.5      Ungated, toggle every cycle
+Clock leaves behind gates   5,392    9.8       4,027 buf_4 leaves drive 4 flip-flops each
+Byte broadcast              6,441    34.3      Synthesis and fanout repair, 12.6 a bit
+scan_en                     5,101    small     Slew repair, static in both modes
+Hold cells                  3,292    0.7       2,344 end only at scan data pins
+Restart broadcast           295      0.1       Planned tree since run r04
+Other repair and synthesis  12,077   about 6   Logic cones, ports, setup repair
+==========================  =======  ========  ==========================================
+
+The scan flip-flops themselves take 93 mW, of which the compare-row
+``equal`` and ``match`` registers take 52 mW, and the compare XOR gates
+22 mW. These follow from the architecture and are outside this release.
+
+11.2 Tree floors
+----------------
+
+Liberty's fanout limit of 8 binds every tree: clock, scan enable, byte
+broadcast and restart. Each buffer takes one pin of its driver and gives 8,
+so a driver with 8 free pins reaches n sinks with no fewer than
+ceil((n - 8) / 7) buffers. A tree balanced in levels needs more, f(n) =
+ceil(n/8) + f(ceil(n/8)) for n above 8, about n/8 + n/64 + n/512. A driver
+that keeps other loads has less room at the top. Both counts, the count of
+run r23 and the planned count are listed in the following table.
+
+=============================  =======  =====  ========  =======  ====================
+Tree                           Sinks    Bound  Balanced  r23      Planned
+=============================  =======  =====  ========  =======  ====================
+clk_core trunk, ungated        8,602    1,228  1,231     1,260    about 1,260
+clk_buf trunk                  468      66     67        231      about 230
+Row byte gates (2,060 gates)   8 each   0      0         4,061    2,060, one leaf each
+Other gated branches (172)     1-846    -      869       1,331    as built
+scan_en                        27,405   3,914  3,916     5,101    3,920
+Byte broadcast (512 bits)      64 each  4,096  4,608     6,441    4,608
+Restart broadcast, a channel   1,028    146    149       147      147
+=============================  =======  =====  ========  =======  ====================
+
+The trunk counts take the clock gates as sinks besides the ungated
+flip-flops. The bound of the other gated branches was not worked out. The
+byte broadcast's balanced count keeps one pin of each register for the next
+scan input and one for the inverter. The leaf behind each row byte gate is the flow's choice, not a
+floor: an ``sg13g2_slgcp_1`` drives its eight flip-flops at about 100 ps at
+the typical corner, inside the 150 ps that sign-off allows, but above the
+tree builder's leaf aim of 92 ps, and a leaf lets the builder balance the
+gate's delay against the rest of the tree. A byte register keeps the next
+flip-flop's scan input on its own output, so it drives one buffer that feeds
+eight leaves, and nine buffers a bit is the balanced count there. The
+clk_core and clk_buf trunks lie above their bounds because the 5 mm strip
+needs repeaters along its length. Their level count (12 to 16) is what that
+length and the fanout limit give with leaves aimed at 92 ps, and it is kept.
+
+11.3 Changes
+------------
+
+The changes are made in the order below and each is judged at the clock-tree
+or placement stage with ``make clock-report`` and ``make buffer-report``.
+
+1. Clock leaves behind the clock gates. After the tree is built, the leaves
+   of each clock gate that drives 8 sinks or fewer through leaves alone are
+   merged into one buf_4 placed at the centre of its sinks. This reaches the
+   row byte gates and a few gates on clk_buf. Expected saving 2,000 buffers
+   and under 0.5 mW, since these leaves toggle only when their row is
+   written. The buffers that the early SRAM clock step leaves without a load
+   are deleted in that step.
+2. Scan order by clock leaf. After the trees exist, each chain keeps its
+   flip-flops and is walked again leaf by leaf, so that neighbours share a
+   leaf and their shift paths see no skew. The 16 chains stay pure by clock
+   domain and keep their lengths, and no chain ends in a synchronizer's first
+   stage. Expected saving most of the 2,344 hold cells at scan data pins,
+   under 0.5 mW.
+3. scan_en tree. Three levels of the restart tree's method (groups of 8 by
+   halving the box, a buffer at each group's centre) cover the 27,405 scan
+   enable pins from buf_2 leaves, and fanout repair joins their 54 roots to
+   the port. The tree keeps its sizes through the repairs. Expected saving
+   about 1,200 buffers and no power, since scan_en is static in both modes.
+4. Byte broadcast tree. Each segment's byte register drives one buffer that
+   feeds eight leaves of eight loads each, placed from the loads' places.
+   Loads that take the byte inverted get it from an inverter beside the
+   register. Expected saving about 1,800 buffers and the internal power of
+   those buffers, about 3 mW. The switching of the 32,768 loads stays. No
+   RTL change is needed for this.
+5. Power recovery by sizing at global route, after setup repair and before
+   hold repair, on the slack above the 0.3 ns margin of section 9. The clock
+   trees and the planned trees are kept from it, and the ECO's margins are
+   unchanged. Expected saving 1 to 3 mW.
+
+Changes 1 to 5 together are expected to save under 8 mW, against the 19.4 mW
+that the power target needs. The rest needs a smaller clock tree than the
+leaf aim of 92 ps gives, or a change of the RTL (section 11.4).
+
+11.4 Limits on the changes
+--------------------------
+
+The changes must keep the following, each measured on the final layout.
+
+* Skew of clk_core at the slow corner no worse than 0.288 ns (run r23), and
+  of clk_buf and of both clocks at the fast corner no worse than in run r23.
+* Every SRAM read port leads its earliest capture flip-flop by at least
+  0.4 ns at the slow corner (section 2).
+* Hold met on the scan paths in shift mode at every corner, and setup of the
+  match loop met with the margins of section 9.
+* Clock slew at the typical corner under 150 ps on every register clock
+  pin.
+* The same outline, pins, tap straps and grid as release 1.0, checked by
+  ``scripts/compare_abstracts.py`` against the PIN and supply sections of the
+  release 1.0 abstract.
+
+The targets of release 1.1 are a peak-window power of at most 221 mW (8% below
+run r23) and at most 27,000 buffers and delay cells (21% below), with every
+bar of release 1.0 kept. The flip-flops, the compare XOR gates, the SRAMs and
+the load of the byte broadcast took 164 mW in run r24, which no change of
+the buffering reaches. The runs of the recovery and their figures are in
+``runs/r24_recovery.rst``.

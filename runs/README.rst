@@ -76,6 +76,14 @@ r23   fill      +0.440   0.0       +0.096  140       0      -         Same layou
                                                                        of the locked limits; SIGNOFF PASS, 31 checks
 r23   fill      +0.440   0.0       +0.096  140       0      -         Release 1.0: fresh checkout of 4f5bb05 rebuilds
                                                                        the layout; whole and release runs pass
+r24   fill      +0.368   0.0       +0.088  -         -      -         Planned byte, scan_en and clock leaf trees, scan
+                                                                       order by leaf; 26,612 buffers, 243.68 mW, skew 0.368
+r25   fill      -0.126   -         +0.100  -         -      -         Late gated branches moved up their trees; skew
+                                                                       2.067 ns, dropped
+r26   fill      +0.405   0.0       +0.097  -         -      -         buf_4 leaves and power recovery; 28,048 buffers,
+                                                                       245.93 mW, electrical items pass
+r27   fill      +0.405   0.0       +0.097  -         -      -         r26 without buf_4 leaves and recovery; skew
+                                                                       0.431, scan shift 16 of 16
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
 
 Hold is the worst of the corners that the run repaired (slow only before
@@ -110,6 +118,8 @@ Record                              Decision
                                     trees, buffers by cause and the parallel CI
 ``release_1.0.rst``                 Release 1.0 from a fresh checkout, its whole and
                                     release runs against the README's figures
+``r24_recovery.rst``                Power and area recovery toward release 1.1: planned
+                                    trees, scan order by leaf, hand-off view fixes
 ==================================  ==========================================================
 
 3 Continuous integration

@@ -54,6 +54,11 @@ figure = "die_height_um"
 min    = 1288.979
 max    = 1288.981
 
+# Peak-window power of release 1.1, 8% below the 240.36 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max    = 221
+
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
