@@ -186,6 +186,15 @@ rebuilt the r23 DEF byte for byte, with setup +0.440 ns and hold +0.096 ns
 with the fill extracted, and the proof ended EQUIVALENT
 (``r23_closure.rst``, section 6).
 
+An eleventh clean pass at commit ``fcda8d4``, with the scripts of run r27,
+from a clean clone with an empty home folder, passed in 14 minutes on the
+same 15-core host, within the aim of 30. The bench group took 528 s and the
+sign-off routing check 567 s, against 18.7 and 21.9 minutes in the tenth
+pass, with no change to either step, so the host ran faster this time. The
+flow rebuilt the r27 DEF byte for byte, with setup +0.405 ns and hold
++0.097 ns with the fill extracted, the scan shift and final-netlist BIST
+passed, and the proof of the fill stage's netlist ended EQUIVALENT.
+
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
 The same from a clean clone of commit ``63d05cd`` took 34.4 minutes, rebuilt
