@@ -84,6 +84,8 @@ r26   fill      +0.405   0.0       +0.097  -         -      -         buf_4 leav
                                                                        245.93 mW, electrical items pass
 r27   fill      +0.405   0.0       +0.097  -         -      -         r26 without buf_4 leaves and recovery; skew
                                                                        0.431, scan shift 16 of 16
+r28   fill      +0.417   0.0       +0.096  -         -      -         Power recovery at global route alone; no cell
+                                                                       changed, 243.72 mW, dropped
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
 
 Hold is the worst of the corners that the run repaired (slow only before

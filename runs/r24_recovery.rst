@@ -19,7 +19,7 @@ electrical items, misses skew, lead, power and the buffer count, and r27
 meets the buffer count with the electrical items clean but misses skew
 (0.431 ns), the clk_buf SRAM lead (0.396 ns) and power (243.71 mW). Release 1.1
 is not made. The buffer target is met in r27 (26,784), and the power target
-stays open after two attempts. Each figure below names its run. Power is the sign-off's own figure at
+stays open after three attempts (r24, r26 and r28). Each figure below names its run. Power is the sign-off's own figure at
 the typical corner over the locked peak window, without glitch power
 (``signoff run --only power,slack,electrical``), and buffers come from
 ``make buffer-report`` on the run's final layout with that run's power.
@@ -36,6 +36,7 @@ r26   b15        r25 without the late-branch step; buf_4 at every leaf, power re
                  sizes, capacitance repair after the ECO's timing repair
 r27   b16        r26 without the buf_4 leaves and the power recovery (the state of the
                  scripts at the commit of this record)
+r28   b17        r27 with the power recovery at global route alone, dropped
 ====  =========  ======================================================================
 
 2 Figures
@@ -106,6 +107,15 @@ the switching of the flip-flops' clock pins and the tree's wires), so the
 target needs about half of the clock buffers' own power or a change of the
 RTL, such as fewer registers in the compare rows or a byte broadcast that
 reaches only the rows that compare.
+
+Run r28 put the power recovery (``repair_timing -recover_power 100`` with
+the 0.3 ns margin) after setup repair at global route on the r27 scripts.
+At that point the worst setup slack was -0.122 ns, and the recovery took
+back every step it tried, so it changed no cell. The layout differs from r27
+only through the hold repair after it. Its power was 243.72 mW against
+243.71 mW, with setup +0.417 ns and hold +0.096 ns at the fill stage. The
+step was dropped, and a recovery needs a layout whose setup is met before it
+runs, such as the ECO's, where the plan keeps the 0.4 ns margin.
 
 3.3 Skew and SRAM lead
 ----------------------
