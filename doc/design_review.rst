@@ -310,4 +310,5 @@ The faults are listed in the following table.
      - Section 11.3 places the recovery at global route, after setup repair
        and before hold repair, with the 0.3 ns margin, and keeps the trees'
        nets from it.
-     - Run r26 (measured together with the buf_4 leaves only)
+     - Runs r26 and r28 (at global route, with setup still failing there,
+       the recovery changed no cell)

@@ -640,7 +640,9 @@ or placement stage with ``make clock-report`` and ``make buffer-report``.
 5. Power recovery by sizing at global route, after setup repair and before
    hold repair, on the slack above the 0.3 ns margin of section 9. The clock
    trees and the planned trees are kept from it, and the ECO's margins are
-   unchanged. Expected saving 1 to 3 mW.
+   unchanged. Expected saving 1 to 3 mW. In run r28 the setup slack at that
+   point was still -0.122 ns and the recovery changed no cell, so it is not
+   in the flow.
 
 Changes 1 to 5 together are expected to save under 8 mW, against the 19.4 mW
 that the power target needs. The rest needs a smaller clock tree than the
