@@ -112,8 +112,9 @@ Run r28 put the power recovery (``repair_timing -recover_power 100`` with
 the 0.3 ns margin) after setup repair at global route on the r27 scripts.
 At that point the worst setup slack was -0.122 ns, and the recovery took
 back every step it tried, so it changed no cell. The layout differs from r27
-only through the hold repair after it. Its power was 243.72 mW against
-243.71 mW, with setup +0.417 ns and hold +0.096 ns at the fill stage. The
+only through the hold repair after it. Its power was 243.72 mW, the sum of the power check's per-instance report,
+since its run was stopped after its checks had passed but before its summary
+line, against 243.71 mW, with setup +0.417 ns and hold +0.096 ns at the fill stage. The
 step was dropped, and a recovery needs a layout whose setup is met before it
 runs, such as the ECO's, where the plan keeps the 0.4 ns margin.
 
@@ -188,3 +189,40 @@ sessions agree at the typical corner, was not run.
 * The power recovery of r26 (``repair_timing -recover_power`` at global route)
   was measured only together with the buf_4 leaves, so its own effect is not
   known.
+
+6 Sign-off excerpts
+===================
+
+The lines below are from the sign-off runs with ``--only
+power,slack,electrical`` (and ``clocks`` for r24) on each layout.
+
+Run r24::
+
+    PASS  power        4 of 4 items passed, 323 s
+    FAIL  electrical   5 of 19 items passed, 392 s
+        fail slew/func/slow_1p08V_125C: 9 pins over; worst scan_enable_buffer_tree_0_3389/A 2.598 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst load_slew193892/X 389 fF (at most 300)
+        fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_leaf_69_clk_core/X 10 (at most 8), clkbuf_leaf_28_clk_core/X 9 (at most 8)
+    PASS  slack        42 of 42 items passed, 393 s
+    PASS  clocks       16 of 16 items passed, 631 s
+    figures: power_mw=243.68 period_ns=6.451 setup_slack_ns=0.23739 hold_slack_ns=0.021524
+
+Run r26::
+
+    PASS  power        4 of 4 items passed, 400 s
+    PASS  electrical   19 of 19 items passed, 438 s
+    PASS  slack        42 of 42 items passed, 439 s
+    figures: power_mw=245.93 period_ns=6.451 setup_slack_ns=0.38622 hold_slack_ns=0.077395
+
+Run r27::
+
+    PASS  power        4 of 4 items passed, 359 s
+    PASS  electrical   19 of 19 items passed, 419 s
+    PASS  slack        42 of 42 items passed, 420 s
+    figures: power_mw=243.71 period_ns=6.451 setup_slack_ns=0.18876 hold_slack_ns=0.079809
+
+Run r28::
+
+    PASS  power        4 of 4 items passed, 412 s
+    PASS  electrical   19 of 19 items passed, 466 s
+    PASS  slack        42 of 42 items passed, 469 s
