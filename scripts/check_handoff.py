@@ -472,11 +472,11 @@ def check_liberty(path, corner, netlist, session, faults, notes):
                  "input_net_transition": clock_slew, "total_output_net_capacitance": load}
         model = table_value(tables[0], templates, point)
         difference = model - block
-        underated = kind in ("late", "early") and abs(model - nominal) <= TOLERANCE
-        verdict = "" if abs(difference) <= TOLERANCE else "  NOT DERATED" if underated else "  MISMATCH"
+        left_nominal = kind in ("late", "early") and abs(model - nominal) <= TOLERANCE
+        verdict = "" if abs(difference) <= TOLERANCE else "  NOT DERATED" if left_nominal else "  MISMATCH"
         print(f"  arc {interface:<10} {port:<13} {clock:<8} {kind:<5} {rise_fall:<4} "
               f"model {model:9.5f}  block {block:9.5f}  difference {difference:+8.5f} ns  nominal {nominal:8.5f}{verdict}")
-        if underated and verdict:
+        if left_nominal and verdict:
             faults.append(f"{corner} {kind} {rise_fall} arc of {port} is not derated: model {model:.5f} ns, "
                           f"block {block:.5f} ns derated and {nominal:.5f} ns nominal")
         elif verdict:
