@@ -73,3 +73,24 @@ proc check_names {stage} {
     }
     puts "$stage: no cell named as a net or port"
 }
+
+# ----------------------------------------------------------------------------
+# Netlist queries
+# ----------------------------------------------------------------------------
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tcl::mathfunc::mean {args} {
+    return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}

@@ -15,24 +15,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 set block [ord::get_db_block]
 
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc tcl::mathfunc::mean {args} {
-    return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------

@@ -162,15 +162,6 @@ proc is_repeater {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -230,11 +221,6 @@ proc repeater_loads {net parity} {
     return [list $loads $repeaters]
 }
 
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # items {x y iterm} in count groups of near-equal size
 proc split_groups {items count} {
     if {$count <= 1} {
@@ -287,10 +273,6 @@ proc build_broadcast {driver loads base prefix sizes room {levels 0}} {
         $iterm connect $driver
     }
     return $level
-}
-
-proc tcl::mathfunc::mean {args} {
-    return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
 }
 
 if {$env(PLACE_STEP) eq "detail"} {
