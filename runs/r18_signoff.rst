@@ -82,10 +82,10 @@ shift   fast    +4.247  +0.093  +21.134    +0.158
 The routed layout of r18 is shown below, with the macros in dark grey, cells
 in grey, the match arrays in blue, the clock tree in amber, the Metal5 straps
 in green and the TopMetal1 straps in red. The picture is made again from the
-current layout, and since run r23 it shows that layout, which differs from
-r18 only where the ECO stage changed cells and nets.
+layout of run r23, which differs from r18 only where the ECO and fill stages
+changed cells and nets.
 
-.. image:: layout_final.png
+.. image:: layout_final_r23.png
    :width: 600
 
 Lines of the r18 report:
