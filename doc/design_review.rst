@@ -284,7 +284,9 @@ The faults are listed in the following table.
      - The reorder keeps each chain's flip-flops and its clock domain, and
        never moves a synchronizer's first stage to a chain's end.
        ``make scan-check`` on the final netlist must pass.
-     - Open: ``make scan-check`` was not run on runs r24 to r27
+     - ``make scan-check`` on the final netlist of run r27, release 1.1 (16
+       of 16 chains, 0 mismatches), and the crossings check of its whole
+       sign-off run (``runs/release_1.1.rst``)
    * - DR-33
      - The drop-in check compares only the abstract. A new clock tree moves the
        insertion delay and the port arcs of the timing models, so a chip
@@ -293,7 +295,9 @@ The faults are listed in the following table.
      - medium
      - The integration notes state that the timing models and constraints of
        release 1.1 replace those of release 1.0, and the chip is timed again.
-     - Hand-off check of run r26 (``runs/r24_recovery.rst``, section 4)
+     - Hand-off check of run r26 (``runs/r24_recovery.rst``, section 4) and
+       of release 1.1 (``runs/release_1.1.rst``); section 11 of the
+       integration notes
    * - DR-34
      - The merge of leaves in the script reaches every clock gate with up to 8
        sinks, on clk_buf too, not only the row byte gates of the plan. The
@@ -301,7 +305,9 @@ The faults are listed in the following table.
      - low
      - Section 11.3 names every gate with 8 sinks or fewer, and section 11.4
        bounds the skew of both clocks at the slow and fast corners.
-     - Clock reports of runs r24 and r26 at the slow and fast corners
+     - Clock reports of runs r24, r26 and r27 at the slow and fast corners;
+       release 1.1 (r27) misses the bounds on clk_core at both corners and
+       on clk_buf at the slow corner, listed open
    * - DR-35
      - Power recovery by sizing is not specified. Run after the ECO's first
        pass it would give away the margin that the second pass needs, and

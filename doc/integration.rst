@@ -22,7 +22,8 @@ The block is handed over as an abstract, a netlist, timing models and
 parasitics at three corners, constraints for each mode and a GDS, all of the
 final layout of run r23 (section 10). The chip supplies it through ten
 TopMetal1 tap straps, routes over it on TopMetal2 alone and fills TopMetal2.
-Figures in these notes come from run r23 unless another run is named.
+Figures in these notes come from run r23 (release 1.0) unless another run
+is named. Section 11 gives the figures of release 1.1 (run r27) that differ.
 
 2 Outline and abstract
 ======================
@@ -709,3 +710,106 @@ TopMetal2. It passed the kit's main DRC rules and LVS in run r23, and the extra
 DRC rules in a run of its own on the same GDS. The DRC treated the SRAM layouts
 as black boxes, and the density rule TM2.c stays open until the chip's
 TopMetal2 is in place (section 2).
+
+11 Release 1.1
+==============
+
+Release 1.1 is the layout of run r27, on the same RTL, outline, pins, tap
+straps and grid as release 1.0. Its abstract matches that of release 1.0 in
+the outline, the 340 pins (338 signal and 2 supply) and the 396 pin shapes
+with their layers and positions (``make compare-abstract``, run r27). The
+chip lands its supply and routes to the pins as in sections 3 and 4, and
+takes the timing models, parasitics and constraints of release 1.1 in place
+of those of release 1.0, since the clock trees changed. The figures of this
+section come from the whole sign-off run and the hand-off views of release
+1.1 on the layout of run r27 (``runs/release_1.1.rst``).
+
+11.1 Size and power
+-------------------
+
+The netlist holds 144,327 instances with the 16 macros, against 152,206 in
+release 1.0, of which 26,784 are buffers and delay cells (34,089 in 1.0).
+At the peak window the block draws 243.71 mW at 1.20 V (240.36 mW in 1.0),
+which is 203.1 mA on each rail and 253.9 mA at 1.25 times the peak. The
+largest tap current at 1.25 times the peak is 74.6 mA (tap 1, VDD), which
+needs 11 TopVia2 cuts with the limit read as 10 mA a cut, or 14 read as
+8.1 mA a cut, as in release 1.0, so the landings of section 4 hold.
+
+11.2 Supply drop and current density
+------------------------------------
+
+The static drop at the peak window is 0.65% (7.82 mV) on VDD and 0.66%
+(7.96 mV) on VSS. The drop and current density beside each tap at 1.25
+times the peak, from the drop analysis of the whole run and the project's
+current-density check, are listed in the following table, with the ratio to
+the LEF limit on each layer.
+
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+Tap  Net  Strap x (um)  1.25 x pk  Drop (mV)  Drop (%)  TopMetal1  TopVia1  Metal5  Metal1
+                        (mA)
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+0    VDD  501.20        24.3       7.95       0.663     0.014      0.028    0.089   0.278
+0    VSS  521.20        26.2       8.63       0.719     0.009      0.033    0.090   0.186
+1    VDD  1523.60       74.6       9.11       0.759     0.027      0.085    0.203   0.601
+1    VSS  1543.60       74.0       9.28       0.773     0.026      0.090    0.221   0.477
+2    VDD  2546.00       57.5       9.77       0.814     0.011      0.082    0.170   0.312
+2    VSS  2566.00       58.1       9.95       0.829     0.011      0.083    0.169   0.292
+3    VDD  3568.40       72.6       9.77       0.814     0.026      0.084    0.219   0.496
+3    VSS  3588.40       69.5       9.95       0.829     0.024      0.086    0.195   0.491
+4    VDD  4590.80       25.0       6.90       0.575     0.014      0.029    0.085   0.186
+4    VSS  4610.80       26.0       7.05       0.588     0.009      0.031    0.159   0.236
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+
+The worst current density is 0.662 of the LEF limit on Metal1, beside a via
+pad of VDD at (3710.94, 1069.74) um, against 0.70. Metal5 reaches 0.319 and
+every other layer less.
+
+11.3 Clock trees
+----------------
+
+The clock trees of release 1.1 are listed in the following table, in ns
+with the 5% late derate (``make clock-report``).
+
+========  ======  ==========  =======  =======  =======  =====  =======  ======
+Clock     Corner  Flip-flops  Minimum  Mean     Maximum  Skew   Buffers  Levels
+========  ======  ==========  =======  =======  =======  =====  =======  ======
+clk_core  slow    26,473      2.598    2.722    3.029    0.431  4,424    13-16
+clk_core  fast    26,473      1.200    1.245    1.445    0.245  4,424    13-16
+clk_buf   slow    932         2.336    2.519    2.595    0.259  276      12-14
+clk_buf   fast    932         1.098    1.158    1.201    0.103  276      12-14
+========  ======  ==========  =======  =======  =======  =====  =======  ======
+
+The mean insertion delay of clk_core is 0.067 ns longer than in release 1.0
+at the slow corner, and that of clk_buf 0.054 ns shorter. The skew of
+clk_core is wider (0.431 against 0.288 ns), from 138 flip-flops behind six
+clock gates that arrive late. It is inside the block, and the block's own
+timing closes with it (setup +0.189 ns, hold +0.080 ns at sign-off). The
+smallest lead of an SRAM read port over its capture flip-flops is 0.396 ns
+on clk_buf, against the 0.4 ns of the aldc_dre specification, at port B of
+bank 0 of channel 1's output FIFO. Both misses are listed as open items.
+
+11.4 Hand-off views
+-------------------
+
+The views are made as section 10 describes. The timing models carry the 5%
+derate on every arc, the clock-to-output arcs included, and the port budgets
+of all three corners name the same reference pins. The hand-off check
+compared 20 arcs a corner with the block's own timing and found them within
+8.0 ps, and the hand-off constraints gave the worst slacks of the flow's
+reports of the final layout in both modes at all three corners, within
+0.001 ns, as listed in the following table (ns).
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  ==========
+func   slow    0.405       0.215
+func   typ     1.391       0.144
+func   fast    1.924       0.097
+shift  slow    0.495       0.215
+shift  typ     2.991       0.144
+shift  fast    4.264       0.097
+=====  ======  ==========  ==========
+
+The SPEF files hold 145,252 nets each. The scan chains keep their lengths
+(section 9), and on the final netlist of release 1.1 the BIST ended within
+3,115 clk_core cycles of START with all 16 macros passed.

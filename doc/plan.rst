@@ -670,4 +670,7 @@ run r23) and at most 27,000 buffers and delay cells (21% below), with every
 bar of release 1.0 kept. The flip-flops, the compare XOR gates, the SRAMs and
 the load of the byte broadcast took 164 mW in run r24, which no change of
 the buffering reaches. The runs of the recovery and their figures are in
-``runs/r24_recovery.rst``.
+``runs/r24_recovery.rst``, and release 1.1, the layout of run r27, in
+``runs/release_1.1.rst``. Release 1.1 meets the buffer target (26,784) and
+misses the power target (243.71 mW), the clk_core skew (0.431 ns) and the
+clk_buf SRAM read lead (0.396 ns), each after three attempts.

@@ -86,6 +86,8 @@ r27   fill      +0.405   0.0       +0.097  -         -      -         r26 withou
                                                                        0.431, scan shift 16 of 16
 r28   fill      +0.417   0.0       +0.096  -         -      -         Power recovery at global route alone; no cell
                                                                        changed, 243.72 mW, dropped
+r27   fill      +0.405   0.0       +0.097  401       0      -         Release 1.1: fresh checkout of 68b84bd rebuilds
+                                                                       the r27 layout; SIGNOFF OPEN on the power goal
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
 
 Hold is the worst of the corners that the run repaired (slow only before
@@ -122,6 +124,8 @@ Record                              Decision
                                     release runs against the README's figures
 ``r24_recovery.rst``                Power and area recovery toward release 1.1: planned
                                     trees, scan order by leaf, hand-off view fixes
+``release_1.1.rst``                 Release 1.1 from a fresh checkout, its whole and
+                                    release runs, targets and the before and after by cause
 ==================================  ==========================================================
 
 3 Continuous integration
@@ -197,6 +201,16 @@ flow rebuilt the r27 DEF byte for byte, with setup +0.405 ns and hold
 +0.097 ns with the fill extracted, the scan shift and final-netlist BIST
 passed, and the proof of the fill stage's netlist ended EQUIVALENT.
 
+A twelfth clean pass at commit ``68b84bd``, the build commit of release 1.1,
+from a clean clone with an empty home folder, passed in 23.5 minutes, within
+the aim of 30, with the extra-rule DRC run of ``release_1.1.rst`` on cores
+10 to 13 beside it. The bench group took 1,262 s and the sign-off layout
+check 929 s, against 528 s and 567 s in the eleventh pass, whose host had
+nothing else running. The flow rebuilt the r27 DEF byte for byte, with setup
++0.405 ns and hold +0.097 ns with the fill extracted, the scan shift and
+final-netlist BIST passed, and the proof of the fill stage's netlist ended
+EQUIVALENT.
+
 ``make signoff`` from a clean clone of commit ``a249b1e`` rebuilt the r18
 layout byte for byte and ended in SIGNOFF PASS (section 2, record of r18).
 The same from a clean clone of commit ``63d05cd`` took 34.4 minutes, rebuilt
@@ -235,3 +249,12 @@ r23 DEF and hand-off netlist byte for byte, and ended in SIGNOFF PASS with 31
 checks, the lock, goals and record checks included. The scan shift,
 final-netlist BIST, reset, current-density and new hand-off checks passed in
 the same run. This is release 1.0 (``release_1.0.rst``).
+
+``make signoff`` from a fresh checkout of commit ``68b84bd``, with an empty
+build folder and the locked limits beside it, rebuilt the r27 DEF byte for
+byte and ended in SIGNOFF OPEN with 30 checks passed, the only open item
+being the power goal of release 1.1 (243.71 mW against 221 mW). Its first
+sign-off was killed for want of memory beside two DRC runs and was run
+again in the same checkout. The scan shift, final-netlist BIST, reset,
+current-density (worst ratio 0.662) and hand-off checks passed. This is
+release 1.1 (``release_1.1.rst``).

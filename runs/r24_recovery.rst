@@ -18,7 +18,8 @@ SRAM read lead and three kinds of electrical item, r26, which mends the
 electrical items, misses skew, lead, power and the buffer count, and r27
 meets the buffer count with the electrical items clean but misses skew
 (0.431 ns), the clk_buf SRAM lead (0.396 ns) and power (243.71 mW). Release 1.1
-is not made. The buffer target is met in r27 (26,784), and the power target
+is the layout of r27, with these three misses listed (``release_1.1.rst``).
+The buffer target is met in r27 (26,784), and the power target
 stays open after three attempts (r24, r26 and r28). Each figure below names its run. Power is the sign-off's own figure at
 the typical corner over the locked peak window, without glitch power
 (``signoff run --only power,slack,electrical``), and buffers come from
@@ -180,7 +181,8 @@ sessions agree at the typical corner, was not run.
 
 * Run r25 was judged on its clock report and flow timing only.
 * No whole sign-off, DRC, LVS, IR drop, equivalence or BIST run was made on
-  runs r24 to r27. ``make scan-check`` passed on the final netlist of r27
+  runs r24 to r26 and r28. Run r27 had them as release 1.1
+  (``release_1.1.rst``). ``make scan-check`` passed on the final netlist of r27
   (16 of 16 chains, 14 on clk_core of 1,890 or 1,891 flip-flops and 2 on
   clk_buf of 466), and its generator gave ``tests/cases/scan_chains.hex``
   unchanged, since the new order keeps every chain's length.
