@@ -12,10 +12,11 @@ Release 1.1
 Release 1.1 is the layout of run r27, a recovery of power and area on the RTL,
 outline, pins and grid of release 1.0 (run r23). It is built from commit
 ``68b84bd``, and release 1.1 is commit ``0378ee6``; the commits between them
-change only documents, run records and the list of open items. It takes the buffers and delay cells from 34,089 to
-26,784, within the target of 27,000, and fixes the defects of the 1.0 hand-off
-views. It misses three targets, each after three attempts, and they stand in
-``signoff/pending`` with their best figures and causes:
+change only documents, run records and the list of open items. It takes the
+buffers and delay cells from 34,089 to 26,784, within the target of 27,000,
+and fixes the defects of the 1.0 hand-off views. It misses three targets, each
+after three attempts, and they stand in ``signoff/pending`` with their best
+figures and causes:
 
 * the peak-window power is 243.71 mW against the goal of 221 mW, 1.4% above
   the 240.36 mW of release 1.0;
