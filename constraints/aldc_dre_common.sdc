@@ -23,10 +23,9 @@ set_timing_derate -late  -net_delay  1.05
 # clk_core and clk_buf crossings
 # ----------------------------------------------------------------------------
 # The two clocks are asynchronous. Every path between them ends at the first
-# stage of a two-flop synchronizer or at a BIST collar that reads a macro port
-# clocked by the other clock, and is bounded by one clk_core period so that Gray-coded pointers
-# and their SRAM words arrive within a cycle of each other. Hold is meaningless
-# across the crossing.
+# stage of a two-flop synchronizer, and is bounded by one clk_core period so
+# that Gray-coded pointers and their SRAM words arrive within a cycle of each
+# other. Hold is meaningless across the crossing.
 set crossing_delay 6.451
 
 # data inputs of synchronizer first stages; their resets stay timed as
@@ -42,11 +41,21 @@ set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk_core] 
 set_false_path -hold -from [get_clocks clk_core] -to $sync_first \
     -comment "no hold check on an asynchronous capture"
 
-# data inputs of the BIST collars, which read the macros' port A on clk_core;
-# the record and rebuild FIFOs clock that port with clk_buf
-set collar_data [get_pins -of_objects [get_cells -hierarchical *.collar.*] -filter "name == D"]
+# ----------------------------------------------------------------------------
+# BIST reads
+# ----------------------------------------------------------------------------
+# Each collar compares a read two BIST clock cycles after the macro samples
+# it. The macro's timing model has no arc from its BIST clock, so these paths
+# are timed from the port clocks, which are clk_buf on some ports and lead
+# the BIST clock on the others. The data path alone is bounded to one and a
+# half clk_core periods, and the other half period covers the BIST clock's
+# arrival at the macro against its collar.
+set bist_read_delay 9.677
 
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk_buf] -to $collar_data \
-    -comment "read data of clk_buf macro ports into BIST collars, within one clk_core period"
-set_false_path -hold -from [get_clocks clk_buf] -to $collar_data \
-    -comment "no hold check: the collar compares two cycles after the read"
+set macros         [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set collar_compare [get_pins -of_objects [get_cells -hierarchical *.collar.fail*] -filter "name == D"]
+
+set_max_delay $bist_read_delay -ignore_clock_latency -from $macros -to $collar_compare \
+    -comment "BIST read data into the collar compare, two clk_core periods after the read"
+set_false_path -hold -from [get_clocks clk_buf] -to $collar_compare \
+    -comment "no hold check on clk_buf ports: the macro runs on the BIST clock in BIST"

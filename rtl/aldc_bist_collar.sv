@@ -3,12 +3,16 @@
 // ----------------------------------------------------------------------------
 
 module aldc_bist_collar #(
-  parameter int WIDTH = 32
+  parameter int WIDTH  = 32,
+  parameter bit PORT_B = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             start,
   input  logic [WIDTH-1:0] read_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [WIDTH-1:0] read_data_b,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic             memory_enable,
   output logic             write_enable,
   output logic             read_enable,
@@ -31,7 +35,7 @@ module aldc_bist_collar #(
   logic        expected;
   logic [1:0]  read_pipe;
   logic [1:0]  expect_pipe;
-  logic [WIDTH-1:0] read_capture;
+  logic        mismatch;
 
   assign element = step[11:9];
   assign count   = step[8:1];
@@ -77,9 +81,21 @@ module aldc_bist_collar #(
   assign write_data    = {WIDTH{element[0]}};
   assign expected      = ~element[0];
 
-  // Read data capture at the macro pins
-  always_ff @(posedge clk) begin
-    read_capture <= read_data;
+  // Port B reads every word together with port A. The macro holds its read
+  // data until the next read, and the next read comes two cycles later, so
+  // the compare takes the macro outputs directly two cycles after the read.
+  if (PORT_B) begin : two_ports
+    assign mismatch = (read_data != {WIDTH{expect_pipe[1]}}) | (read_data_b != {WIDTH{expect_pipe[1]}});
+  end else begin : one_port
+    assign mismatch = read_data != {WIDTH{expect_pipe[1]}};
+  end
+
+  // The compare relies on no read in the cycle after a read
+  always @(posedge clk) begin
+    if (rst_n && read_pipe[0]) begin
+      assert (!read_enable)
+        else $error("aldc_bist_collar: read in the cycle after a read");
+    end
   end
 
   // Compare two cycles after the macro samples the read
@@ -101,7 +117,7 @@ module aldc_bist_collar #(
       fail <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (read_pipe[1] && (read_capture != {WIDTH{expect_pipe[1]}})) begin
+      if (read_pipe[1] && mismatch) begin
         fail <= 1'b1;
       end
       if (started && !running && (read_pipe == 2'b00)) begin

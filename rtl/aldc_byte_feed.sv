@@ -5,6 +5,7 @@
 module aldc_byte_feed (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        register_rst_n,
 
   // record FIFO, show-ahead
   input  logic        rec_valid,
@@ -73,23 +74,32 @@ module aldc_byte_feed (
   assign issue    = rec_valid & room & ~start & (record_open | (enable & ~hold));
   assign rec_take = issue & final_byte;
 
-  // Word, record and position state
-  // The upper half of the position carries from a flag of a full lower half,
-  // which keeps the increment off a 32-bit carry chain
+  // Word and record state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_index        <= 2'd0;
-      record_open       <= 1'b0;
+      byte_index  <= 2'd0;
+      record_open <= 1'b0;
+    end else if (start) begin
+      byte_index  <= 2'd0;
+      record_open <= 1'b0;
+    end else if (issue) begin
+      byte_index  <= final_byte ? 2'd0 : byte_index + 2'd1;
+      record_open <= ~record_final;
+    end
+  end
+
+  // Position, the POSITION register
+  // A flush resets the engine but leaves the register, so only the channel
+  // reset clears it. The upper half carries from a flag of a full lower half,
+  // which keeps the increment off a 32-bit carry chain.
+  always_ff @(posedge clk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
       position          <= 32'd0;
       position_low_full <= 1'b0;
     end else if (start) begin
-      byte_index        <= 2'd0;
-      record_open       <= 1'b0;
       position          <= start_position;
       position_low_full <= start_position[15:0] == 16'hFFFF;
     end else if (issue) begin
-      byte_index        <= final_byte ? 2'd0 : byte_index + 2'd1;
-      record_open       <= ~record_final;
       position[15:0]    <= position[15:0] + 16'd1;
       position[31:16]   <= position[31:16] + {15'd0, position_low_full};
       position_low_full <= position[15:0] == 16'hFFFE;

@@ -99,6 +99,7 @@ module aldc_chan_ctrl (
 
   logic [5:0]  error;
   logic        loss;
+  logic        loss_clearing;
   logic        loss_status;
   logic        loss_status_before;
   logic        engine_clear;
@@ -186,8 +187,9 @@ module aldc_chan_ctrl (
           STEP_STOP: begin
             step <= STEP_WAIT;
           end
+          // Only a rebuild needs the decoder, so only APPEND waits for a drop
           STEP_WAIT: begin
-            if (!refill_busy && (command[2] || !decode_busy)) begin
+            if (!refill_busy && (!command[1] || !decode_busy)) begin
               step <= STEP_EXECUTE;
             end
           end
@@ -237,10 +239,14 @@ module aldc_chan_ctrl (
     end
   end
 
-  // Loss of the buffer domain is kept here, and decided on what was in flight
+  // Loss of the buffer domain is kept here, and decided on what was in flight.
+  // A LOSS that the buffer side holds after rst_core_n is taken over as well,
+  // so that a later rst_buf_n leaves it. After a clear the buffer side's copy
+  // is ignored until it has fallen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loss               <= 1'b0;
+      loss_clearing      <= 1'b0;
       loss_clear_toggle  <= 1'b0;
       loss_status_before <= 1'b0;
       irq_loss           <= 1'b0;
@@ -250,6 +256,13 @@ module aldc_chan_ctrl (
         loss <= 1'b1;
       end else if (clears_loss) begin
         loss <= 1'b0;
+      end else if (remote_loss && !loss_clearing) begin
+        loss <= 1'b1;
+      end
+      if (clears_loss) begin
+        loss_clearing <= 1'b1;
+      end else if (!remote_loss) begin
+        loss_clearing <= 1'b0;
       end
       if (clears_loss) begin
         loss_clear_toggle <= ~loss_clear_toggle;

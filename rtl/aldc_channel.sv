@@ -160,6 +160,7 @@ module aldc_channel (
   logic [4:0]  error_bits;
 
   // BIST stage
+  logic        bist_en_delay;
   logic        bist_en_stage;
   logic        bist_start_stage;
   logic [7:0]  collar_done;
@@ -257,16 +258,22 @@ module aldc_channel (
   // controller allows for the added round trip before it reads done.
   always_ff @(posedge clk_core or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
-      bist_en_stage    <= 1'b0;
       bist_start_stage <= 1'b0;
       bist_done        <= '0;
       bist_fail        <= '0;
     end else begin
-      bist_en_stage    <= bist_en;
       bist_start_stage <= bist_start;
       bist_done        <= collar_done;
       bist_fail        <= collar_fail;
     end
+  end
+
+  // BIST_EN passes two stages with no reset. A reset stops the collars at
+  // once, and BIST_EN falls two clk_core edges later, so that no macro sees
+  // an access in the cycle before or after its BIST_EN changes.
+  always_ff @(posedge clk_core) begin
+    bist_en_delay <= bist_en;
+    bist_en_stage <= bist_en_delay;
   end
 
   // --------------------------------------------------------------------------
@@ -502,6 +509,7 @@ module aldc_channel (
   aldc_encoder encoder (
     .clk              (clk_core),
     .rst_n            (engine_rst_n),
+    .register_rst_n   (core_rst_n),
     .test_mode        (test_mode),
     .rec_valid        (rec_rd_valid),
     .rec_word         (rec_rd_data),
@@ -534,6 +542,7 @@ module aldc_channel (
   aldc_rebuild rebuild (
     .clk              (clk_core),
     .rst_n            (engine_rst_n),
+    .register_rst_n   (core_rst_n),
     .test_mode        (test_mode),
     .rbd_valid        (rbd_rd_valid),
     .rbd_word         (rbd_rd_data),

@@ -5,6 +5,7 @@
 module aldc_encoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        register_rst_n,
   input  logic        test_mode,
 
   // record FIFO, show-ahead
@@ -86,6 +87,7 @@ module aldc_encoder (
   aldc_byte_feed feed (
     .clk            (clk),
     .rst_n          (rst_n),
+    .register_rst_n (register_rst_n),
     .rec_valid      (rec_valid),
     .rec_word       (rec_word[34:0]),
     .rec_take       (rec_take),

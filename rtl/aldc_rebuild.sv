@@ -5,6 +5,7 @@
 module aldc_rebuild (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        register_rst_n,
   input  logic        test_mode,
 
   // rebuild FIFO, show-ahead
@@ -92,6 +93,7 @@ module aldc_rebuild (
   aldc_rebuild_decoder decoder (
     .clk                (clk),
     .rst_n              (rst_n),
+    .register_rst_n     (register_rst_n),
     .test_mode          (test_mode),
     .rbd_valid          (rbd_valid),
     .rbd_word           (rbd_word),

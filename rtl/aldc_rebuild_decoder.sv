@@ -5,6 +5,7 @@
 module aldc_rebuild_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        register_rst_n,
   input  logic        test_mode,
 
   // rebuild FIFO, show-ahead, data in bits 31:0 and last in bit 32
@@ -399,7 +400,6 @@ module aldc_rebuild_decoder (
       return_2      <= 1'b0;
       return_count  <= 2'd0;
       entry_valid   <= 1'b0;
-      fetch_count   <= 16'd0;
     end else if (!running) begin
       fetch_busy    <= 1'b0;
       fetch_issuing <= 1'b0;
@@ -408,9 +408,6 @@ module aldc_rebuild_decoder (
       return_2      <= 1'b0;
       return_count  <= 2'd0;
       entry_valid   <= 1'b0;
-      if (launch) begin
-        fetch_count <= 16'd0;
-      end
     end else begin
       return_1 <= index_read;
       return_2 <= return_1;
@@ -434,10 +431,24 @@ module aldc_rebuild_decoder (
       if (entry_complete) begin
         fetch_busy  <= 1'b0;
         entry_valid <= 1'b1;
-        fetch_count <= fetch_count + 16'd1;
       end else if (entry_begin) begin
         entry_valid <= 1'b0;
       end
+    end
+  end
+
+  // Entries read, the INDEX_TAIL register
+  // A flush resets the engine but leaves the register, so only the channel
+  // reset clears it.
+  always_ff @(posedge clk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
+      fetch_count <= 16'd0;
+    end else if (!running) begin
+      if (launch) begin
+        fetch_count <= 16'd0;
+      end
+    end else if (entry_complete) begin
+      fetch_count <= fetch_count + 16'd1;
     end
   end
 

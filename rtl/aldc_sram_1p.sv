@@ -33,6 +33,7 @@ module aldc_sram_1p (
     .rst_n         (bist_rst_n),
     .start         (bist_start),
     .read_data     (a_dout),
+    .read_data_b   (16'h0000),
     .memory_enable (test_men),
     .write_enable  (test_wen),
     .read_enable   (test_ren),

@@ -38,12 +38,14 @@ module aldc_sram_2p #(
   logic [31:0] test_din;
 
   aldc_bist_collar #(
-    .WIDTH (32)
+    .WIDTH  (32),
+    .PORT_B (1'b1)
   ) collar (
     .clk           (bist_clk),
     .rst_n         (bist_rst_n),
     .start         (bist_start),
     .read_data     (a_dout),
+    .read_data_b   (b_dout),
     .memory_enable (test_men),
     .write_enable  (test_wen),
     .read_enable   (test_ren),
@@ -53,7 +55,7 @@ module aldc_sram_2p #(
     .fail          (bist_fail)
   );
 
-  // Port B is switched to its idle BIST pins for the whole test
+  // Port B reads each word with port A and never writes
   RM_IHPSG13_2P_256x32_c2_bm_bist macro (
     .A_CLK       (a_clk),
     .A_MEN       (a_men),
@@ -83,10 +85,10 @@ module aldc_sram_2p #(
     .B_BM        (b_bm),
     .B_BIST_CLK  (bist_clk),
     .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (1'b0),
+    .B_BIST_MEN  (test_ren),
     .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (8'h00),
+    .B_BIST_REN  (test_ren),
+    .B_BIST_ADDR (test_addr),
     .B_BIST_DIN  (32'h0000_0000),
     .B_BIST_BM   (32'h0000_0000)
   );

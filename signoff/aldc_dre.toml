@@ -94,10 +94,12 @@ reason = "Gray FIFO pointers, flush request and acknowledge, LOSS, activity and 
 [[crossing]]
 scheme = "other"
 from   = ["channel[*].unit.record_fifo.memory_bank[*].memory.macro.A_DOUT",
-          "channel[*].unit.rebuild_fifo.memory_bank[*].memory.macro.A_DOUT"]
-to     = ["channel[*].unit.record_fifo.memory_bank[*].memory.collar.read_capture",
-          "channel[*].unit.rebuild_fifo.memory_bank[*].memory.collar.read_capture"]
-reason = "port A of the input FIFOs only writes on clk_buf; its read data is captured only in BIST, when the macro runs on the BIST clock from clk_core"
+          "channel[*].unit.rebuild_fifo.memory_bank[*].memory.macro.A_DOUT",
+          "channel[*].unit.output_fifo.memory_bank[*].memory.macro.B_DOUT"]
+to     = ["channel[*].unit.record_fifo.memory_bank[*].memory.collar.fail",
+          "channel[*].unit.rebuild_fifo.memory_bank[*].memory.collar.fail",
+          "channel[*].unit.output_fifo.memory_bank[*].memory.collar.fail"]
+reason = "these macro ports run on clk_buf in use; their read data reach the collar compare only in BIST, when the macro runs on the BIST clock from clk_core"
 
 # ----------------------------------------------------------------------------
 # Scan
