@@ -303,7 +303,8 @@ clk_buf     7.518 ns, 133 MHz   40 ns, 25 MHz    0.23 ns              sg13g2_buf
 
 The hold uncertainty is 0.05 ns on both clocks. The block was closed with these
 uncertainties, and the jitter of the chip's clock sources must fit within
-them.
+them. Either clock may run slower than rated within the ratio given in section
+2 of the aldc_dre specification, since the flush after a reset relies on it.
 
 Both clocks come from the chip and are asynchronous to each other. Data
 crosses between them only through the two-port SRAMs of the FIFOs, whose
@@ -438,8 +439,9 @@ Input records         Words after a cut record are dropped up to  Nothing is dro
                       and including its ``rec_last`` (or          starts again at the first word of a record
                       ``rbd_last``)                               or replay stream
 Output stream         Abort word after the flush                  Abort word after the flush
-Registers             Counters, ERROR, IRQ_STATUS, INDEX_COUNT    All kept
-                      and REPLAY_BYTES cleared
+Registers             Every register returns to 0, apart from     All kept
+                      ID and CONFIG. A LOSS held in the clk_core
+                      domain is cleared with them
 Register port         No acknowledge until the flush is           An access already started may still be
                       complete. A pending request is then         acknowledged, then none until the flush
                       acknowledged and carried out once           is complete

@@ -79,6 +79,9 @@ that may already be in flight, so no word is lost at any pattern of
 ``valid``. The block keeps ``cmp_valid`` and the word stable until it moves, and
 a ``cmp_ready`` of 0 for one cycle stops exactly one transfer.
 
+The buffer manager serves ``rec_*`` and ``rbd_*`` independently and never holds
+back a word of one port until the other port has taken a word.
+
 1.2 Records
 -----------
 
@@ -179,8 +182,9 @@ since the last access point, each as the encoder wrote it. Its last word has
 in words from the start of the replay stream and its length in bytes. The
 decoder skips words ahead of a record's offset.
 
-Replay streams pair in order with accepted APPEND commands, and words that
-arrive before their APPEND wait in the rebuild FIFO for it. The buffer manager
+Replay streams pair in order with accepted APPEND commands that have
+INDEX_COUNT above 0, and words that arrive before their APPEND wait in the
+rebuild FIFO for it. The buffer manager
 must send every stream that an accepted APPEND owes, whole, even after an ABORT
 or a rebuild error, since the decoder drops the rest of such a stream up to its
 ``rbd_last`` and holds the next rebuild until that drop has ended. After a reset
@@ -210,7 +214,8 @@ once the flush is complete.
 --------------------
 
 Global registers are listed in the following table. W1C bits are cleared by
-writing 1.
+writing 1. Bits outside the listed fields read 0 and ignore writes, and
+COMMAND and BIST_CTRL read 0.
 
 =======  ============  ====  ========================================================
 Offset   Name          Type  Fields
@@ -258,6 +263,10 @@ Offset   Name          Type  Fields
 0x400    INDEX         RW    256 words, offset 0x400 + 4 w for index word w, data [15:0]
 =======  ============  ====  ========================================================
 
+FIFOS_EMPTY, and LOSS where the clk_buf domain holds it, follow the clk_buf
+side through synchronizers and may lag by up to 10 clk_buf cycles and 4
+clk_core cycles, also when ACCESS_POINT or APPEND clears such a LOSS.
+
 3.4 Record index
 ----------------
 
@@ -275,12 +284,14 @@ has passed j, so a replay of more than 64 records is fed while it runs. An
 APPEND sets INDEX_TAIL to 0, and the host sets INDEX_HEAD before it. The
 decoder advances INDEX_TAIL when it has read an entry, before it decodes that
 record, and the host may write record j while (j - INDEX_TAIL) mod 128 is below
-64.
+64. The decoder reads at most one entry ahead of the record that it decodes,
+so after an error INDEX_TAIL may count the next entry too.
 
 3.5 Commands and states
 -----------------------
 
-A COMMAND write with no bit set does nothing. A channel is in one of three states. IDLE holds no valid history, and the
+A COMMAND write with no bit set does nothing, and bits 31:3 of COMMAND are
+ignored. A channel is in one of three states. IDLE holds no valid history, and the
 channel reads no record words, which wait in the record FIFO. ENCODE encodes
 records, and REBUILD replays a rebuild stream. A channel leaves reset in IDLE.
 
@@ -288,7 +299,9 @@ The commands are listed in the following table. One bit is set in a COMMAND
 write. A write with several bits, or a command that the state refuses, sets
 ERROR.COMMAND and does nothing else. A command given in ENCODE while a record
 is being encoded waits (STATUS.PENDING) until that record's end marker has been
-written, and a second command while one waits is refused.
+written, and a second command while one waits is refused. A command is
+PENDING from its acknowledge until it takes effect, also while it waits for
+refill to stop or for a drop to end.
 
 =============  ============  ========================================================
 Command        Accepted in   Effect
@@ -298,16 +311,18 @@ ACCESS_POINT   IDLE, ENCODE  Position 0, every row masked, refill stopped, LOSS
 APPEND         IDLE, ENCODE  Refill stopped, then REBUILD from position 0 with an
                              empty shadow history and INDEX_TAIL 0. LOSS cleared
 ABORT          any           REBUILD: the decoder stops and drops the replay stream
-                             up to its ``rbd_last``. ENCODE: refill stopped.
+                             up to its ``rbd_last``, REPLAY_BYTES unchanged,
+                             INDEX_TAIL the entries read. ENCODE: refill stopped.
                              Every row masked. State IDLE
 =============  ============  ========================================================
 
 A rebuild replays INDEX_COUNT records and then expects ``rbd_last`` on the last
-word of the last record. It ends with R = the bytes decoded, IRQ
+word of the last record. The rebuild takes INDEX_COUNT when it starts. It ends with R = the bytes decoded, IRQ
 REBUILD_DONE and state ENCODE, the next byte at position R, every row masked
 and refill running. INDEX_COUNT = 0 gives R = 0 at once and reads no stream
 word. An error ends a rebuild early: the decoder drops the replay stream up to
 its ``rbd_last``, sets its ERROR bit and IRQ ERROR, and the state is IDLE.
+An ABORT before the drop has reached ``rbd_last`` cancels the error report.
 
 Any command, ABORT included, waits in ENCODE while a record is open. An
 ERROR.COMMAND raises no interrupt. APPEND with INDEX_COUNT = 0 raises
@@ -332,20 +347,25 @@ offset, and words after the last record. When one word shows both a wrong length
 and a wrong ``rbd_last``, LENGTH and FRAMING are set together. The error bits are
 set when the drop has reached the stream's last word.
 Fill bits after the end marker are not checked. After an error REPLAY_BYTES
-holds the bytes decoded up to it.
+holds the bytes decoded up to it. After FRAMING it holds the bytes of every
+complete token up to ``rbd_last``.
 
 3.6 BIST
 --------
 
-BIST_CTRL.START runs March C- on all 16 macros. BIST counts as running from
-START until the clk_buf ports have reopened. A START while BIST runs is
-ignored. It is refused, with
-BIST_STATUS.REFUSED and nothing else changed, unless every channel is IDLE with
-no pending command and all its FIFOs empty. While BIST runs, every stream port
-is closed (ready and valid 0), commands are refused, and an access to a record
-index window completes with read data 0 and BUS_ERROR.INDEX_DURING_BIST, leaving
-the index unchanged. At the end, BIST_PASS and BIST_FAIL hold the results, the
-FIFO pointers are reset, every row is masked and IRQ BIST_DONE is raised.
+BIST_CTRL.START runs March C- on all 16 macros. Port A writes and reads every
+word, and port B of each two-port macro reads every word together with port A,
+so a fault in the read path of either port fails the macro. BIST counts as
+running from START until the clk_buf ports have reopened. A START while BIST
+runs is ignored. It is refused, with BIST_STATUS.REFUSED and nothing else
+changed, unless every channel is IDLE with no pending command and all its FIFOs
+empty and no replay stream being dropped. An accepted START clears DONE,
+REFUSED and PASS. While BIST runs, every stream port is closed (ready and valid
+0), commands are refused, and an access to a record index window completes with
+read data 0 and BUS_ERROR.INDEX_DURING_BIST, leaving the index unchanged. At
+the end, BIST_PASS and BIST_FAIL hold the results, the FIFO pointers are reset,
+every row is masked and IRQ BIST_DONE is raised. ``rst_core_n`` ends a BIST run
+with no result, and ``rst_buf_n`` does not stop it.
 
 4 Resets
 ========
@@ -377,15 +397,19 @@ alone has the following outcome at the ports.
   in a FIFO sets its LOSS flag, kept in the domain that was not reset, and
   raises IRQ LOSS. Its state is IDLE and a pending command is dropped.
   ACCESS_POINT or APPEND clears LOSS. A channel that was IDLE with nothing in
-  flight sets no LOSS.
+  flight sets no LOSS. A replay stream still owed to an ended rebuild counts
+  as in flight.
 * LOSS is decided once in the domain that kept running, in its first cycle
   after it sees the other domain's flush request. It uses the channel state and
   the FIFO and port state as they stood in the last cycle before the reset,
-  and any word that a port takes while the flush runs. Neither domain decides
-  LOSS before its own flush after power on has ended.
-* ``rst_core_n`` clears the counters, ERROR, IRQ_STATUS, INDEX_COUNT and
-  REPLAY_BYTES. ``rst_buf_n`` alone leaves every register. The abort word is not
-  counted in WORDS_OUT.
+  and any word that a port takes while the flush runs. A word that moved, or a
+  command or rebuild that ended, within five cycles of the slower clock and
+  four clk_core cycles before the reset may count either way. An abort word
+  not yet taken counts as a word in a FIFO. Neither domain decides LOSS before
+  its own flush after power on has ended.
+* ``rst_core_n`` returns every register to 0, apart from ID and CONFIG, and a
+  LOSS held in the clk_core domain is cleared with them. ``rst_buf_n`` alone
+  leaves every register. The abort word is not counted in WORDS_OUT.
 
 5 Ordering where requests meet
 ==============================
@@ -416,4 +440,7 @@ Register access in the first cycle after   Acknowledged after the flush, carried
 a reset ends
 Writes to INDEX_HEAD and the decoder       Order free: the decoder sees the new head at the
 waiting at the head                        latest two cycles after the write
+Write of 1 to an IRQ_STATUS, ERROR or      The bit stays set
+BUS_ERROR bit and the event that sets it,
+in one cycle
 =========================================  ==================================================

@@ -45,6 +45,10 @@ clock groups. In shift mode the test controller drives both clock ports at
 25 MHz with ``scan_en`` and ``test_mode`` at 1. Every chain stays in one clock
 domain, so no lockup latch is needed.
 
+Either clock may run slower than rated, provided that no period of one clock
+exceeds 1.5 times a period of the other, since the flush after a reset relies
+on it.
+
 The clock trees of the final layout are listed in the following table, from
 the clock-tree report of run r23 (``make clock-report``) with extracted wires
 and the 5% late derate. Insertion delays are in ns from the clock port to the
@@ -101,8 +105,9 @@ its ports, clears its FIFO sides and its Gray pointers, acknowledges, and
 reopens its ports once the request falls. The FIFO pointers have no
 asynchronous reset. The domain that was reset keeps its pointers until it sees
 the acknowledge and then clears them, so that both sides are at 0 before
-either reopens and the running domain never sees a pointer move under it. Both domains reset together at power
-on run the same exchange. The outcome at the ports of a reset of one domain
+either reopens and the running domain never sees a pointer move under it,
+within the clock ratio given above. Both domains reset together at power on run
+the same exchange. The outcome at the ports of a reset of one domain
 alone is given in section 4 of the interface specification.
 
 3 Channel
@@ -287,21 +292,30 @@ wrapper, one for each history row and one for each other register group with
 an enable.
 
 The memory BIST is RTL in the shared logic. One controller on clk_core runs
-March C- through the macros' BIST ports, with ``*_BIST_CLK`` taken from clk_core
-through a clock gate that also clocks the collar beside each macro. The collar
-generates address and data and compares read data two cycles after the read,
-because the macro's Liberty has no arc from its BIST clock and static timing
-does not see BIST reads. Before ``*_BIST_EN`` rises, each clk_buf port is stopped
-by request and acknowledge across the synchronizers, and it stays stopped until
-one cycle after ``*_BIST_EN`` falls.
+March C- through the macros' BIST ports, with ``*_BIST_CLK`` taken from
+clk_core through a clock gate that also clocks the collar beside each macro.
+The collar generates address and data, writes and reads every word through port
+A, and reads every word through port B of a two-port macro together with port
+A, so that the read path of each port is tested. Reads come every second cycle,
+and the macro holds its read data until the next read, so the collar compares
+the macro outputs directly, two cycles after the read. The macro's Liberty has
+no arc from its BIST clock, so static timing sees a BIST read only from the
+port's own clock. The constraints bound that data path to one and a half
+clk_core periods with ``-ignore_clock_latency``, which leaves half a period for
+the BIST clock's arrival at the macro against its collar. Before ``*_BIST_EN``
+rises, each clk_buf port is stopped by request and acknowledge across the
+synchronizers, and it stays stopped until one cycle after ``*_BIST_EN`` falls.
 
 BIST control and results cross the strip through register stages, so that no
 BIST path spans more than about a quarter of the die in one cycle. Each channel
 registers the enable and start on their way to its collars and every collar's
 done and fail on the way back, and each collar registers start once more beside
-its macro. At the macro the BIST clock starts three clean cycles after
-``*_BIST_EN`` rises and stops four cycles before it falls. The controller waits
-six cycles in its run state before it reads done, since the stages delay it.
+its macro. The enable passes two stages with no reset, so that after
+``rst_core_n``, which stops the collars at once, it falls two clk_core edges
+later and never next to an access. At the macro the BIST clock starts two clean
+cycles after ``*_BIST_EN`` rises and stops five cycles before it falls. The
+controller waits six cycles in its run state before it reads done, since the
+stages delay it.
 
 The register block reads a channel register one cycle after the request,
 because each channel registers its selected read word every cycle. Counters of
@@ -421,7 +435,7 @@ against 1.4 mA/um at 70% of the LEF limit. Its resistance over 511 um is
 0.103 x 511 / 2 = 26 ohm, and with a current that falls linearly the drop
 along it is 0.45 mA x 26 ohm / 2 = 5.9 mV, or 0.49% of 1.2 V, against the
 1.6% that the peak allows. A 10 um TopMetal1 tap strap carries 51 mA at most,
-0.34 of the 10.5 mA/um at 70% of 15 mA/um.
+0.34 of the 15 mA/um limit and 0.49 of the 10.5 mA/um allowance at 70% of it.
 
 The followpins run parallel to Metal5 and carry a share of the same current
 wherever the two ends of a rail piece meet straps at different drops. Beside
