@@ -338,4 +338,5 @@ clean:
 include tools/equivalence.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
+include tools/fault_sim.mk
 include ci.mk
