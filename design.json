@@ -79,7 +79,10 @@
       "+test=long",
       "+test=errors",
       "+test=stale",
-      "+test=bist_fault +stuck_index=0.45.9"
+      "+test=bist_fault +stuck_index=0.45.9",
+      "+test=access_drop",
+      "+test=reset_buf_keep",
+      "+test=bist_reset"
     ]
   },
   "spec": "doc/plan.rst",
