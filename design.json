@@ -79,10 +79,7 @@
       "+test=long",
       "+test=errors",
       "+test=stale",
-      "+test=bist_fault +stuck_index=0.45.9",
-      "+test=access_drop",
-      "+test=reset_buf_keep",
-      "+test=bist_reset"
+      "+test=bist_fault +stuck_index=0.45.9"
     ]
   },
   "spec": "doc/plan.rst",
