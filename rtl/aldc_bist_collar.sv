@@ -117,9 +117,8 @@ module aldc_bist_collar #(
       fail <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (read_pipe[1] && mismatch) begin
-        fail <= 1'b1;
-      end
+      // An unknown read word leaves fail unknown rather than passing
+      fail <= fail | (read_pipe[1] & mismatch);
       if (started && !running && (read_pipe == 2'b00)) begin
         done <= 1'b1;
       end
