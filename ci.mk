@@ -73,7 +73,7 @@ CI_SIMS  = status=0; \
            $(CI_MAKE) bist-check SCAN_CPUS=$(CI_CHECK_CPUS) || status=1; exit $$status
 CI_PROOF = $(CI_MAKE) -j1 equivalence FINAL_DB=$(abspath $(BUILD)/11_fill.odb) EQUIVALENCE_CPUS=$(CI_CHECK_CPUS)
 
-CI_STEPS := test-model reset-check bench place fill reports check-layout \
+CI_STEPS := test-model reset-check bench fault-check place fill reports check-layout \
             check-flow check-floorplan scan-bist equivalence-final early
 
 # $(call ci_step,NAME,CORES,COMMAND): the command with its output in
@@ -113,6 +113,9 @@ ci-run-reset-check: | ci-run-test-model
 
 ci-run-bench: | ci-run-reset-check
 	$(call ci_step,bench,$(CI_BENCH_CPUS),taskset -c $(CI_BENCH_CPUS) $(BENCH_RUN))
+
+ci-run-fault-check: | ci-run-bench
+	$(call ci_step,fault-check,$(CI_BENCH_CPUS),$(CI_MAKE) fault-check FAULT_CPUS=$(CI_BENCH_CPUS))
 
 # Flow
 # The flow is built by one make at a time, in three steps. A stage's stamp is
@@ -182,7 +185,7 @@ ci:
 
 # The whole run, then the own checks on its drop analysis; the target fails
 # when either fails.
-signoff: gds handoff reset-check scan-check bist-check
+signoff: gds handoff reset-check fault-check scan-check bist-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
 	$(PYTHON3) scripts/check_current_density.py --ir build/signoff/ir --def $(BUILD)/final.def || status=1; \

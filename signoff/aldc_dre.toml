@@ -67,6 +67,11 @@ max    = 221
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench"
 
+# A stuck bit on the port B read path, which only the port B reads of BIST see
+[[fault]]
+patch = "tests/faults/bist_port_b_stuck_bit.patch"
+fails = "bench"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
