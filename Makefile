@@ -34,6 +34,9 @@ GDS_FILES  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map
 
+# Release 1.0's abstract fixes the pins, which the floorplan places from it
+PIN_REFERENCE := tests/cases/abstract_1.0.txt
+
 SDC_FUNC  := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP)_common.sdc
@@ -43,7 +46,7 @@ REPORTS := $(BUILD)/reports
 PYTHON  := $(or $(PYTHON_EXE),python3)
 
 export TOP CHANNELS THREADS CPUS RTL_DIR RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS TYP_LIBS FAST_LIBS
-export SDC_FUNC SDC_SHIFT NETLIST REPORTS
+export SDC_FUNC SDC_SHIFT NETLIST REPORTS PIN_REFERENCE
 
 include tools/tools.mk
 
@@ -86,7 +89,7 @@ $(NETLIST): $(BUILD)/synth.sum
 	$(run_synthesis)
 
 $(BUILD)/1_floorplan.sum: $(NETLIST) FORCE
-	$(call stamp,$@,$(NETLIST) flow/floorplan.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+	$(call stamp,$@,$(NETLIST) flow/floorplan.tcl $(PIN_REFERENCE) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sum
 	$(call run_router,flow/floorplan.tcl,,$(basename $@),1_floorplan)
@@ -259,7 +262,7 @@ check-handoff: $(HANDOFF_RUN)/check.txt
 
 # A release must replace release 1.0 in place: same outline, pins, tap straps
 # and supply grid in the abstract.
-ABSTRACT_REFERENCE := tests/cases/abstract_1.0.txt
+ABSTRACT_REFERENCE := $(PIN_REFERENCE)
 
 $(HANDOFF_RUN)/abstract_compare.txt: $(HANDOFF)/$(TOP).lef $(ABSTRACT_REFERENCE) scripts/compare_abstracts.py
 	taskset -c $(CPUS) $(PYTHON) scripts/compare_abstracts.py --reference $(ABSTRACT_REFERENCE) $< \

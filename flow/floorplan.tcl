@@ -398,61 +398,31 @@ puts "floorplan: [llength [lsearch -all [dict values $owner] shared]] shared cel
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Stream pins sit over their own macros, grouped by channel; channel 1's
-# groups mirror channel 0's. The record and output pins sit over the gap
-# between the two banks of their FIFO, which their wires go down to the pin
-# edges of the macros; spread over the whole row of macros, they were placed
-# at its outer end and drew the output port logic round the outer macro,
-# which overflowed the south band there. The rebuild pins sit over the gap
-# beside the rebuild cluster, which their wires go down, since the cluster
-# reaches the north edge. Shared pins are on the west edge.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    return $names
+# Pins
+# ----------------------------------------------------------------------------
+# Every signal pin stands where the abstract of release 1.0 puts it, so that
+# the block drops into the chip in its place. That release planned them from
+# the data flow: stream pins over their own macros, grouped by channel, with
+# channel 1's groups mirroring channel 0's; the record and output pins over
+# the gap between the two banks of their FIFO, and the rebuild pins over the
+# gap beside the rebuild cluster, whose wires go down those gaps to the
+# macros' pin edges; and the shared pins on the west edge. The pin placer's
+# order within each group follows the netlist, and it moved 224 pins when the
+# RTL changed.
+set pin_reference [open $env(PIN_REFERENCE)]
+set pinned 0
+foreach line [split [read $pin_reference] "\n"] {
+    if {![regexp {^PIN (\S+) PORT 1 (\S+) RECT (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} continue
+    if {$name in {VDD VSS}} continue
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr pinned
 }
-
-proc bits_of_channel {names channel} {
-    set kept {}
-    foreach name $names {
-        if {![regexp {^(\w+)\[([0-9]+)\]$} $name -> base bit]} {
-            set base $name
-            set bit 0
-        }
-        set width [expr {[llength [get_ports "$base*"]]}]
-        if {$width == 1 || $bit * 2 / $width == $channel} {
-            lappend kept $name
-        }
-    }
-    return $kept
+close $pin_reference
+if {$pinned != [llength [get_ports *]]} {
+    error "floorplan: $pinned pins in $env(PIN_REFERENCE), against [llength [get_ports *]] ports"
 }
-
-set bank_gap_middle [expr {([lindex $record_x 0] + $wide + [lindex $record_x 1]) / 2.0}]
-set stream_groups [dict create \
-    rebuild [list top    [port_names {rbd_*}] [expr {$cluster_x + $wide}] [expr {$cluster_x + $wide + $cluster_gap}]] \
-    record  [list top    [port_names {rec_*}] [expr {$bank_gap_middle - 2 * $gap}] [expr {$bank_gap_middle + 2 * $gap}]] \
-    output  [list bottom [port_names {cmp_*}] [expr {$bank_gap_middle - 2 * $gap}] [expr {$bank_gap_middle + 2 * $gap}]]]
-
-foreach channel {0 1} {
-    dict for {group spec} $stream_groups {
-        lassign $spec edge names left right
-        if {$channel == 1} {
-            lassign [list [expr {$die_width - $right}] [expr {$die_width - $left}]] left right
-        }
-        set_io_pin_constraint -pin_names [bits_of_channel $names $channel] \
-            -region "$edge:[format %.2f $left]-[format %.2f $right]"
-    }
-}
-
-set west_pins [port_names {clk_* rst_* reg_* scan_* test_mode}]
-set_io_pin_constraint -pin_names $west_pins \
-    -region "left:[format %.2f [expr {$core_bottom + $band}]]-[format %.2f [expr {$index_y - $halo_y}]]"
-
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2
 
 # ----------------------------------------------------------------------------
 # Record

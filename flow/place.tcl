@@ -78,11 +78,10 @@ if {$env(PLACE_STEP) eq "global"} {
 
     source [file join [file dirname [info script]] capture.tcl]
 
-    # Reset synchronizers: both stages of each go FIRM into the row nearest
-    # their reset pin, from the core's west edge inwards. Left to global
-    # placement, the second stages landed at the east end, 5 mm from the
-    # reset pins that also clear them.
-    foreach {port sync} {rst_core_n core_reset_sync rst_buf_n buf_reset_sync} {
+    # Each register goes FIRM into the row nearest its pin, at the first free
+    # sites from the core's west edge inwards.
+    proc place_beside_pin {register port} {
+        global block row_levels row_height occupied capture_gap dbu
         set pin_box [[$block findBTerm $port] getBBox]
         set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set level   ""
@@ -95,6 +94,30 @@ if {$env(PLACE_STEP) eq "global"} {
         }
         lassign [lindex [lsort -integer -index 0 [dict get $row_levels $level]] 0] left right origin pitch orientation
 
+        set reserve [expr {[[$register getMaster] getWidth] + $capture_gap * $pitch}]
+        set x [snap $left $origin $pitch ceil]
+        set taken [expr {[dict exists $occupied $level] ? [dict get $occupied $level] : {}}]
+        foreach interval [lsort -integer -index 0 $taken] {
+            lassign $interval low high
+            if {$x < $high && $low < $x + $reserve} {
+                set x [snap $high $origin $pitch ceil]
+            }
+        }
+        if {$x + $reserve > $right} {
+            error "place: no free site beside $port for [$register getName]"
+        }
+        dict lappend occupied $level [list $x [expr {$x + $reserve}]]
+        $register setOrient $orientation
+        $register setLocation $x $level
+        $register setPlacementStatus FIRM
+        puts [format "place: %-40s at (%.2f, %.2f) um, pin %s at y %.2f um" [$register getName] \
+            [expr {double($x) / $dbu}] [expr {double($level) / $dbu}] $port [expr {double($pin_y) / $dbu}]]
+    }
+
+    # Reset synchronizers: both stages of each beside their reset pin. Left
+    # to global placement, the second stages landed at the east end, 5 mm
+    # from the reset pins that also clear them.
+    foreach {port sync} {rst_core_n core_reset_sync rst_buf_n buf_reset_sync} {
         set stages [lsort -dictionary [lmap inst [$block getInsts] {
             expr {[string match "$sync.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? [$inst getName] : [continue]}
         }]]
@@ -102,27 +125,36 @@ if {$env(PLACE_STEP) eq "global"} {
             error "place: no registers of $sync"
         }
         foreach stage $stages {
-            set register [$block findInst $stage]
-            set reserve [expr {[[$register getMaster] getWidth] + $capture_gap * $pitch}]
-            set x [snap $left $origin $pitch ceil]
-            set taken [expr {[dict exists $occupied $level] ? [dict get $occupied $level] : {}}]
-            foreach interval [lsort -integer -index 0 $taken] {
-                lassign $interval low high
-                if {$x < $high && $low < $x + $reserve} {
-                    set x [snap $high $origin $pitch ceil]
-                }
-            }
-            if {$x + $reserve > $right} {
-                error "place: no free site beside $port for [$register getName]"
-            }
-            dict lappend occupied $level [list $x [expr {$x + $reserve}]]
-            $register setOrient $orientation
-            $register setLocation $x $level
-            $register setPlacementStatus FIRM
-            puts [format "place: %-40s at (%.2f, %.2f) um, pin %s at y %.2f um" [$register getName] \
-                [expr {double($x) / $dbu}] [expr {double($level) / $dbu}] $port [expr {double($pin_y) / $dbu}]]
+            place_beside_pin [$block findInst $stage] $port
         }
     }
+
+    # Register port: the register that captures each input and the one that
+    # drives each output, beside its pin. Left to global placement, they sat
+    # with the shared logic up to 5 mm away, and the timing model's output
+    # arcs over such wires came out 90 ps short of the block's own timing.
+    set port_registers 0
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+        set port [$bterm getName]
+        if {![string match "reg_*" $port] || [$bterm getNet] eq "NULL"} continue
+        set registers {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {[$inst findITerm CLK] eq "NULL"} continue
+            if {([$bterm getIoType] eq "INPUT" && $pin eq "D") || ([$bterm getIoType] eq "OUTPUT" && $pin eq "Q")} {
+                lappend registers $inst
+            }
+        }
+        if {[$bterm getIoType] eq "OUTPUT" && [llength $registers] != 1} {
+            error "place: output $port is driven by [llength $registers] registers, not one"
+        }
+        foreach register $registers {
+            place_beside_pin $register $port
+            incr port_registers
+        }
+    }
+    puts "place: $port_registers register port registers beside their pins"
 
     # Buffers made inside placement would join no region and crowd the shared
     # strips, so placement only weights nets by timing, and repair_design
@@ -392,10 +424,29 @@ if {$env(PLACE_STEP) eq "detail"} {
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 if {$env(PLACE_STEP) eq "detail"} {
-    # Port buffers: every port that switches meets a buffer first, as
-    # sign-off requires. Ports held by case analysis (scan_en, test_mode)
-    # and the clocks are left out, the former get trees from repair_design.
-    buffer_ports -inputs -outputs
+    # Port buffers: every port that switches meets a buffer first, as sign-off
+    # requires. Ports held by case analysis (scan_en, test_mode) and the
+    # clocks are left out, the former get trees from repair_design. Outputs
+    # get buf_8, whose delay stays close to linear over the chip's loads, so
+    # that the timing model's load table holds between its points, and the
+    # functional outputs' buffers keep that size, so that repairs pad or speed
+    # the path ahead of them. Sized down to buf_1, or turned into delay cells
+    # by hold repair, the register port's outputs came out up to 38 ps slower
+    # at 50 fF than the model's interpolation, and buf_4 still left 12 ps,
+    # beyond the 10 ps that the hand-off check allows. The scan outputs are
+    # left free, since the clock-tree stage rewires the chain ends.
+    buffer_ports -inputs
+    buffer_ports -outputs -buffer_cell sg13g2_buf_8
+    set output_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        if {[string match "scan_out*" [$bterm getName]]} continue
+        set driver [driver_of [$bterm getNet]]
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_8"} continue
+        [$driver getInst] setDoNotTouch 1
+        incr output_buffers
+    }
+    puts "place: $output_buffers output port buffers kept at buf_8"
 
     estimate_parasitics -placement
     # -case_ports: scan_en and test_mode, held by case analysis in this mode,
