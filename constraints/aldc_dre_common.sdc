@@ -44,18 +44,17 @@ set_false_path -hold -from [get_clocks clk_core] -to $sync_first \
 # ----------------------------------------------------------------------------
 # BIST reads
 # ----------------------------------------------------------------------------
-# Each collar compares a read two BIST clock cycles after the macro samples
-# it. The macro's timing model has no arc from its BIST clock, so these paths
-# are timed from the port clocks, which are clk_buf on some ports and lead
-# the BIST clock on the others. The data path alone is bounded to one and a
-# half clk_core periods, and the other half period covers the BIST clock's
-# arrival at the macro against its collar.
-set bist_read_delay 9.677
+# Each collar captures a read at the macro pins two BIST clock edges after
+# the macro samples it. The macro's timing model has no arc from its BIST
+# clock, so these paths are timed from the port clocks, which are clk_buf on
+# some ports and lead the BIST clock on the others. The data path alone is
+# bounded to one clk_core period, and the second period covers the BIST
+# clock's arrival at the macro against its collar. The collar's assertion
+# holds the cycle with no read that the second period relies on.
+set macros       [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set collar_data  [get_pins -of_objects [get_cells -hierarchical *.collar.read_capture*] -filter "name == D"]
 
-set macros         [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-set collar_compare [get_pins -of_objects [get_cells -hierarchical *.collar.fail*] -filter "name == D"]
-
-set_max_delay $bist_read_delay -ignore_clock_latency -from $macros -to $collar_compare \
-    -comment "BIST read data into the collar compare, two clk_core periods after the read"
-set_false_path -hold -from [get_clocks clk_buf] -to $collar_compare \
+set_max_delay $crossing_delay -ignore_clock_latency -from $macros -to $collar_data \
+    -comment "BIST read data into the collar capture, two clk_core periods after the read"
+set_false_path -hold -from [get_clocks clk_buf] -to $collar_data \
     -comment "no hold check on clk_buf ports: the macro runs on the BIST clock in BIST"

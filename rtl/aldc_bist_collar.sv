@@ -33,9 +33,11 @@ module aldc_bist_collar #(
   logic        running;
   logic        started;
   logic        expected;
-  logic [1:0]  read_pipe;
-  logic [1:0]  expect_pipe;
+  logic [2:0]  read_pipe;
+  logic [2:0]  expect_pipe;
   logic        mismatch;
+  logic [WIDTH-1:0] read_capture;
+  logic [WIDTH-1:0] read_capture_b;
 
   assign element = step[11:9];
   assign count   = step[8:1];
@@ -81,13 +83,23 @@ module aldc_bist_collar #(
   assign write_data    = {WIDTH{element[0]}};
   assign expected      = ~element[0];
 
-  // Port B reads every word together with port A. The macro holds its read
-  // data until the next read, and the next read comes two cycles later, so
-  // the compare takes the macro outputs directly two cycles after the read.
+  // Read data capture at the macro pins, at every BIST clock edge. The
+  // macro holds its read data until the next read, which comes two cycles
+  // later, so the capture two edges after a read holds that read's word, and
+  // the one after one edge is never compared. Port B reads every word
+  // together with port A.
+  always_ff @(posedge clk) begin
+    read_capture <= read_data;
+  end
+
   if (PORT_B) begin : two_ports
-    assign mismatch = (read_data != {WIDTH{expect_pipe[1]}}) | (read_data_b != {WIDTH{expect_pipe[1]}});
+    always_ff @(posedge clk) begin
+      read_capture_b <= read_data_b;
+    end
+    assign mismatch = (read_capture != {WIDTH{expect_pipe[2]}}) | (read_capture_b != {WIDTH{expect_pipe[2]}});
   end else begin : one_port
-    assign mismatch = read_data != {WIDTH{expect_pipe[1]}};
+    assign read_capture_b = '0;
+    assign mismatch       = read_capture != {WIDTH{expect_pipe[2]}};
   end
 
   // The compare relies on no read in the cycle after a read
@@ -98,14 +110,14 @@ module aldc_bist_collar #(
     end
   end
 
-  // Compare two cycles after the macro samples the read
+  // Compare one cycle after the capture, three after the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe   <= '0;
       expect_pipe <= '0;
     end else begin
-      read_pipe   <= {read_pipe[0], read_enable};
-      expect_pipe <= {expect_pipe[0], expected};
+      read_pipe   <= {read_pipe[1:0], read_enable};
+      expect_pipe <= {expect_pipe[1:0], expected};
     end
   end
 
@@ -118,8 +130,8 @@ module aldc_bist_collar #(
       done <= 1'b0;
     end else begin
       // An unknown read word leaves fail unknown rather than passing
-      fail <= fail | (read_pipe[1] & mismatch);
-      if (started && !running && (read_pipe == 2'b00)) begin
+      fail <= fail | (read_pipe[2] & mismatch);
+      if (started && !running && (read_pipe == 3'b000)) begin
         done <= 1'b1;
       end
     end

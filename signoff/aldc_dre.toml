@@ -101,10 +101,10 @@ scheme = "other"
 from   = ["channel[*].unit.record_fifo.memory_bank[*].memory.macro.A_DOUT",
           "channel[*].unit.rebuild_fifo.memory_bank[*].memory.macro.A_DOUT",
           "channel[*].unit.output_fifo.memory_bank[*].memory.macro.B_DOUT"]
-to     = ["channel[*].unit.record_fifo.memory_bank[*].memory.collar.fail",
-          "channel[*].unit.rebuild_fifo.memory_bank[*].memory.collar.fail",
-          "channel[*].unit.output_fifo.memory_bank[*].memory.collar.fail"]
-reason = "these macro ports run on clk_buf in use; their read data reach the collar compare only in BIST, when the macro runs on the BIST clock from clk_core"
+to     = ["channel[*].unit.record_fifo.memory_bank[*].memory.collar.read_capture",
+          "channel[*].unit.rebuild_fifo.memory_bank[*].memory.collar.read_capture",
+          "channel[*].unit.output_fifo.memory_bank[*].memory.collar.read_capture_b"]
+reason = "these macro ports run on clk_buf in use; their read data are captured by the collar only in BIST, when the macro runs on the BIST clock from clk_core"
 
 # ----------------------------------------------------------------------------
 # Scan
