@@ -16,7 +16,9 @@ it. DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come
 from a second review of the amended plan, DR-18 to DR-23 from the Murphi models,
 DR-24 and DR-25 from the testbench, and DR-26 from the scan bench. DR-27 to
 DR-35 come from a review of the power and area recovery of section 11 of the
-plan, made before its flow changes. Every row names the test or run that
+plan, made before its flow changes. DR-36 to DR-40 are faults of the RTL of
+release 1.1, shown by tests from the specification and by a review of the
+BIST against the RTL. Every row names the test or run that
 covers it.
 
 The faults are listed in the following table.
@@ -111,8 +113,12 @@ The faults are listed in the following table.
        BIST reads are not timed at all.
      - low
      - Read data is registered at the pin edge with the macro clocked early.
-       The collar compares two cycles after the read.
-     - Runs r11 and r12: every SRAM read +0.526 ns or more after routing
+       The collar captures the macro outputs two cycles after the read, with
+       no read in between, and the constraints bound that data path to one
+       clk_core period.
+     - Runs r11 and r12: every SRAM read +0.526 ns or more after routing.
+       BIST reads: the collar's assertion in every BIST run, the fault check
+       ``bist_slow_read`` and sign-off slack of run r35 (DR-40)
    * - DR-12
      - A replay that ends at R = 2049 writes whole shadow words, so positions
        1025 to 1027 are replaced by stale bytes, and refill copies them.
@@ -318,3 +324,46 @@ The faults are listed in the following table.
        nets from it.
      - Runs r26 and r28 (at global route, with setup still failing there,
        the recovery changed no cell)
+   * - DR-36
+     - ABORT of a rebuild whose replay stream has stopped half way, then
+       ACCESS_POINT. The command waited for the decoder to drop the rest of
+       the stream, while the record that the buffer manager offered filled
+       the record FIFO, so a buffer manager that sends the stream's rest
+       after its record waited for ever.
+     - high
+     - Only APPEND waits for a drop. ACCESS_POINT takes effect at once, and
+       the channel encodes while the decoder drops the old stream.
+     - Bench ``+test=access_drop``
+   * - DR-37
+     - rst_buf_n alone on an IDLE channel after a rebuild cleared POSITION and
+       INDEX_TAIL, because every flush reset the engine that holds them, and
+       cleared a LOSS that the clk_buf side held after rst_core_n.
+     - low
+     - POSITION and INDEX_TAIL take the channel reset alone. The clk_core side
+       takes over a LOSS that the clk_buf side holds.
+     - Bench ``+test=reset_buf_keep``
+   * - DR-38
+     - rst_core_n during March C-. BIST_EN was cleared with the reset, between
+       two BIST clock edges right after an access, against the macros' rule of
+       no access in the cycle before or after a BIST_EN change.
+     - low
+     - BIST_EN passes two stages with no reset and falls two clk_core edges
+       after the reset has stopped the collars.
+     - Bench ``+test=bist_reset``
+   * - DR-39
+     - BIST tested port A only. A stuck bit or an address fault in the read
+       path of port B, the read port of every FIFO and of the shadow history,
+       gave BIST_PASS 0xFFFF.
+     - medium
+     - The collar reads every word through port B as well, through the B_BIST
+       pins, and captures and compares both outputs.
+     - Fault check ``bist_port_b_stuck_bit`` (``+test=bist_result``)
+   * - DR-40
+     - The collar captured BIST read data one cycle after the read, on a path
+       that no check timed, with 0.34 ns left at the slow corner before wire
+       and skew.
+     - medium
+     - The collar captures the read two cycles after it (DR-11), and the
+       constraints bound that path from the port clocks to one period.
+     - Fault check ``bist_slow_read`` (``+test=bist_result``); sign-off slack
+       of run r35

@@ -50,7 +50,7 @@ exceeds 1.5 times a period of the other, since the flush after a reset relies
 on it.
 
 The clock trees of the final layout are listed in the following table, from
-the clock-tree report of run r23 (``make clock-report``) with extracted wires
+the clock-tree report of run r35 (``make clock-report``) with extracted wires
 and the 5% late derate. Insertion delays are in ns from the clock port to the
 flip-flops' clock pins, and skew is the latest minus the earliest arrival over
 every flip-flop of the clock.
@@ -59,10 +59,10 @@ every flip-flop of the clock.
 Clock     Corner  Flip-flops  Insertion delay    Skew   Buffers  Gates  Levels
                               (min, mean, max)
 ========  ======  ==========  =================  =====  =======  =====  ======
-clk_core  slow    26,473      2.581 2.655 2.868  0.288  6,547    2,212  12-16
-clk_core  fast    26,473      1.167 1.214 1.391  0.224  6,547    2,212  12-16
-clk_buf   slow    932         2.456 2.573 2.677  0.221  336      20     12-15
-clk_buf   fast    932         1.165 1.210 1.278  0.114  336      20     12-15
+clk_core  slow    25,997      2.618 2.732 2.919  0.300  4,628    2,212  13-16
+clk_core  fast    25,997      1.206 1.247 1.330  0.124  4,628    2,212  13-16
+clk_buf   slow    932         2.735 2.856 2.982  0.246  267      20     12-15
+clk_buf   fast    932         1.268 1.312 1.365  0.097  267      20     12-15
 ========  ======  ==========  =================  =====  =======  =====  ======
 
 The SRAM clock pins lead on purpose (section 4). After the tree is built, each
@@ -77,21 +77,25 @@ ns at the slow and fast corners.
 ========  ==================================  ===========  ===========
 Clock     Macro ports and registers           Slow         Fast
 ========  ==================================  ===========  ===========
-clk_core  Read ports, earliest capture        0.42 - 0.72  0.16 - 0.32
-clk_buf   Read ports, earliest capture        0.46 - 0.57  0.19 - 0.21
-clk_core  Write and index ports, launch       0.25 - 0.66  0.10 - 0.31
-clk_buf   Write ports, launch                 0.34 - 1.32  0.15 - 0.58
+clk_core  Read ports, earliest capture        0.44 - 0.83  0.20 - 0.35
+clk_buf   Read ports, earliest capture        0.16 - 0.61  0.08 - 0.26
+clk_core  Write and index ports, launch       0.41 - 0.76  0.17 - 0.32
+clk_buf   Write and read ports, launch        0.16 - 1.34  0.08 - 0.61
 ========  ==================================  ===========  ===========
 
-Every read port leads its capture registers by at least the 0.4 ns that the
-read paths need at the slow corner. The lead is bounded by the tree itself,
-since a pin moves only up its own branch, and the largest, 0.72 ns at the
-shadow macros, needed no move. The clk_buf write ports of the record and
-rebuild FIFOs lead their launch registers by 0.86 to 1.32 ns at the slow
-corner, more than the 0.4 ns aimed at, because their move is judged against
-the pin's own arrival and not against these registers. That lead is taken
-from write paths that have a whole clk_buf period less the macro's setup, and
-every path met timing at sign-off in run r23.
+Every clk_core read port leads its capture registers by at least the 0.4 ns
+that the read paths need at the slow corner. One clk_buf read port, port B of
+bank 0 of channel 0's output FIFO, leads by only 0.16 ns. The tree stage had
+moved it three levels up to 0.46 ns ahead on its own estimate, and the
+routed clock reaches it 0.3 ns later, which was not traced further. Its read
+path still has 1.36 ns of setup slack, because a clk_buf period is 7.518 ns,
+and every other read port leads by 0.40 ns or more. The lead is bounded by the
+tree itself, since a pin moves only up its own branch. The clk_buf write
+ports of the record and rebuild FIFOs lead their launch registers by 0.41 to
+1.34 ns at the slow corner, more than the 0.4 ns aimed at, because their move
+is judged against the pin's own arrival and not against these registers.
+That lead is taken from write paths that have a whole clk_buf period less the
+macro's setup, and every path met timing at sign-off in run r35.
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a reset synchronizer in its domain. In test mode the synchronizer
@@ -292,19 +296,21 @@ wrapper, one for each history row and one for each other register group with
 an enable.
 
 The memory BIST is RTL in the shared logic. One controller on clk_core runs
-March C- through the macros' BIST ports, with ``*_BIST_CLK`` taken from
-clk_core through a clock gate that also clocks the collar beside each macro.
-The collar generates address and data, writes and reads every word through port
-A, and reads every word through port B of a two-port macro together with port
-A, so that the read path of each port is tested. Reads come every second cycle,
-and the macro holds its read data until the next read, so the collar compares
-the macro outputs directly, two cycles after the read. The macro's Liberty has
-no arc from its BIST clock, so static timing sees a BIST read only from the
-port's own clock. The constraints bound that data path to one and a half
-clk_core periods with ``-ignore_clock_latency``, which leaves half a period for
-the BIST clock's arrival at the macro against its collar. Before ``*_BIST_EN``
-rises, each clk_buf port is stopped by request and acknowledge across the
-synchronizers, and it stays stopped until one cycle after ``*_BIST_EN`` falls.
+March C- through the macros' BIST ports, with ``*_BIST_CLK`` taken from clk_core
+through a clock gate that also clocks the collar beside each macro. The collar
+generates address and data, writes and reads every word through port A, and
+reads every word through port B of a two-port macro together with port A, so
+that the read path of each port is tested. It registers the outputs of both
+ports at every BIST clock edge and compares the capture taken two edges after
+the read, one cycle later. Reads come every second cycle and the macro holds
+its read data until the next read, so that capture holds the read's word. The
+macro's Liberty has no arc from its BIST clock, so static timing sees a BIST
+read only from the port's own clock. The constraints bound that data path to
+one clk_core period with ``-ignore_clock_latency``, which leaves the second
+period for the BIST clock's arrival at the macro against its collar. Before
+``*_BIST_EN`` rises, each clk_buf port is stopped by request and acknowledge
+across the synchronizers, and it stays stopped until one cycle after
+``*_BIST_EN`` falls.
 
 BIST control and results cross the strip through register stages, so that no
 BIST path spans more than about a quarter of the die in one cycle. Each channel
@@ -388,7 +394,9 @@ Every macro has a halo of 7.68 um (16 sites) across and 7.56 um (2 rows) up.
 Bands of 10 rows along the north and south edges hold the stream port
 registers. Each stream's pins are centred on the gap between its two FIFO
 banks, which took global-route overflow from 301 to 36 tracks (run r7). The
-register port, clocks, resets and test pins lie on the west edge.
+register port, clocks, resets and test pins lie on the west edge. Since
+release 1.0 the floorplan places every signal pin where the abstract of that
+release puts it, so that a later layout drops into the chip in its place.
 
 The match array of each channel, the 1,024 rows with their clock gates, is
 fenced during global placement to a block of 1759 by 858 um between the FIFO
@@ -399,7 +407,10 @@ placed tree of at most eight loads a buffer from that root. The fences are
 dropped before timing repair, so that repair buffers are legalized where they
 are needed. Every register that captures SRAM read data is placed against its
 macro's pin edge before global placement, at most 22 um from its pin, and the
-reset synchronizers sit beside their pins.
+reset synchronizers and the register port's input and output registers sit
+beside their pins. Each functional output is driven by a buf_8 that repairs
+keep, so that its delay stays close to linear in the chip's load and the
+timing model's load table holds between its points.
 
 8 Power grid
 ============
