@@ -50,7 +50,7 @@ exceeds 1.5 times a period of the other, since the flush after a reset relies
 on it.
 
 The clock trees of the final layout are listed in the following table, from
-the clock-tree report of run r35 (``make clock-report``) with extracted wires
+the clock-tree report of run r36 (``make clock-report``) with extracted wires
 and the 5% late derate. Insertion delays are in ns from the clock port to the
 flip-flops' clock pins, and skew is the latest minus the earliest arrival over
 every flip-flop of the clock.
@@ -59,10 +59,10 @@ every flip-flop of the clock.
 Clock     Corner  Flip-flops  Insertion delay    Skew   Buffers  Gates  Levels
                               (min, mean, max)
 ========  ======  ==========  =================  =====  =======  =====  ======
-clk_core  slow    25,997      2.618 2.732 2.919  0.300  4,628    2,212  13-16
-clk_core  fast    25,997      1.206 1.247 1.330  0.124  4,628    2,212  13-16
-clk_buf   slow    932         2.735 2.856 2.982  0.246  267      20     12-15
-clk_buf   fast    932         1.268 1.312 1.365  0.097  267      20     12-15
+clk_core  slow    26,957      2.562 2.676 2.997  0.436  4,683    2,212  12-16
+clk_core  fast    26,957      1.169 1.209 1.432  0.262  4,683    2,212  12-16
+clk_buf   slow    932         2.284 2.408 2.700  0.416  287      20     11-13
+clk_buf   fast    932         1.084 1.141 1.339  0.256  287      20     11-13
 ========  ======  ==========  =================  =====  =======  =====  ======
 
 The SRAM clock pins lead on purpose (section 4). After the tree is built, each
@@ -77,25 +77,24 @@ ns at the slow and fast corners.
 ========  ==================================  ===========  ===========
 Clock     Macro ports and registers           Slow         Fast
 ========  ==================================  ===========  ===========
-clk_core  Read ports, earliest capture        0.44 - 0.83  0.20 - 0.35
-clk_buf   Read ports, earliest capture        0.16 - 0.61  0.08 - 0.26
-clk_core  Write and index ports, launch       0.41 - 0.76  0.17 - 0.32
-clk_buf   Write and read ports, launch        0.16 - 1.34  0.08 - 0.61
+clk_core  Read ports, earliest capture        0.35 - 0.77  0.16 - 0.36
+clk_buf   Read ports, earliest capture        0.49 - 0.65  0.21 - 0.25
+clk_core  Write and index ports, launch       0.43 - 0.78  0.16 - 0.33
+clk_buf   Write and read ports, launch        0.31 - 1.32  0.12 - 0.55
 ========  ==================================  ===========  ===========
 
-Every clk_core read port leads its capture registers by at least the 0.4 ns
-that the read paths need at the slow corner. One clk_buf read port, port B of
-bank 0 of channel 0's output FIFO, leads by only 0.16 ns. The tree stage had
-moved it three levels up to 0.46 ns ahead on its own estimate, and the
-routed clock reaches it 0.3 ns later, which was not traced further. Its read
-path still has 1.36 ns of setup slack, because a clk_buf period is 7.518 ns,
-and every other read port leads by 0.40 ns or more. The lead is bounded by the
-tree itself, since a pin moves only up its own branch. The clk_buf write
-ports of the record and rebuild FIFOs lead their launch registers by 0.41 to
-1.34 ns at the slow corner, more than the 0.4 ns aimed at, because their move
-is judged against the pin's own arrival and not against these registers.
-That lead is taken from write paths that have a whole clk_buf period less the
-macro's setup, and every path met timing at sign-off in run r35.
+Every read port but one leads its earliest capture register by at least the
+0.4 ns that the read paths need at the slow corner. Port B of bank 1 of
+channel 0's rebuild FIFO leads its earliest one by 0.35 ns and their mean by
+0.54 ns, and its read paths met setup at sign-off in run r36. The lead is
+bounded by the tree itself, since a pin moves only up its own branch. The
+clk_buf write ports of the record and rebuild FIFOs lead their launch
+registers by 0.46 to 1.32 ns at the slow corner, more than the 0.4 ns aimed
+at, because their move is judged against the pin's own arrival and not
+against these registers. That lead is taken from write paths that have a
+whole clk_buf period less the macro's setup, and every path met timing at
+sign-off in run r36. The clk_buf read ports' address registers lead by 0.31
+ns at the least (port B of bank 1 of channel 0's output FIFO).
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a reset synchronizer in its domain. In test mode the synchronizer

@@ -88,6 +88,24 @@ r28   fill      +0.417   0.0       +0.096  -         -      -         Power reco
                                                                        changed, 243.72 mW, dropped
 r27   fill      +0.405   0.0       +0.097  401       0      -         Release 1.1: fresh checkout of 68b84bd rebuilds
                                                                        the r27 layout; SIGNOFF OPEN on the power goal
+r29   fill      +0.402   0.0       +0.093  -         0      -         Repaired RTL on the r27 scripts; the register port
+                                                                       output arc of the timing model 88 ps short, 224
+                                                                       pins moved
+r30   fill      +0.311   0.0       +0.093  -         0      -         Register port registers beside their pins; arc
+                                                                       38 ps short behind a buf_1
+r31   fill      +0.392   0.0       +0.097  -         0      -         buf_4 output buffers, resized by repair; arc still
+                                                                       37 ps short, behind a delay cell
+r32   fill      +0.375   0.0       +0.092  -         0      -         Output buffers kept from repair; arc within
+                                                                       10 ps, pins still moved
+r33   fill      -        -         -       -         -      -         Pins from the release 1.0 abstract; replaced by r34
+                                                                       before its views, after an RTL change
+r34   fill      -        -         -       -         -      -         r33 on the RTL whose collar ORs its compare; pins
+                                                                       equal to 1.0, arc 12 ps short behind buf_4
+r35   fill      +0.407   0.0       +0.108  -         0      -         r34 with buf_8 output buffers; hand-off check
+                                                                       and abstract compare pass; sign-off refuses the
+                                                                       9.677 ns BIST read bound
+r36   fill      +0.427   0.0       +0.101  -         0      -         Collar capture registers again, compare a cycle
+                                                                       later; whole sign-off (runs/r29_repairs.rst)
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
 
 Hold is the worst of the corners that the run repaired (slow only before
@@ -126,6 +144,9 @@ Record                              Decision
                                     trees, scan order by leaf, hand-off view fixes
 ``release_1.1.rst``                 Release 1.1 from a fresh checkout, its whole and
                                     release runs, targets and the before and after by cause
+``r29_repairs.rst``                 The RTL repairs on the layout, runs r29 to r36: pins,
+                                    register port, output buffers, BIST read constraint,
+                                    and the whole sign-off of r36
 ==================================  ==========================================================
 
 3 Continuous integration
