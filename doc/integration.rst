@@ -815,3 +815,59 @@ shift  fast    4.264       0.097
 The SPEF files hold 145,252 nets each. The scan chains keep their lengths
 (section 9), and on the final netlist of release 1.1 the BIST ended within
 3,115 clk_core cycles of START with all 16 macros passed.
+
+12 Release 1.2
+==============
+
+Release 1.2 is the layout of run r36, with the RTL repairs of items DR-36 to
+DR-40 of the aldc_dre design review, on the same outline, pins, tap straps and
+grid as release 1.0. Its abstract matches that of release 1.0 in the outline,
+the 340 pins and the 396 pin shapes with their layers and positions. The chip
+takes the timing models, parasitics and constraints of release 1.2 in place of
+earlier ones. The register port's registers now sit beside their pins and
+every functional output is driven by an ``sg13g2_buf_8``, so the arcs of the
+register port and the output drive differ from those of release 1.1. The
+figures of this section come from the whole sign-off run and the hand-off
+views of release 1.2 on the layout of run r36 (``runs/r29_repairs.rst``).
+
+The netlist holds 145,043 instances with the 16 macros, of which 26,800 are
+buffers and delay cells. At the peak window the block draws 244.61 mW at
+1.20 V, which is 254.8 mA on each rail at 1.25 times the peak. The largest tap
+current at that load is 73.6 mA (tap 3, VDD), below the 74.6 mA of release
+1.1, so the landings of section 4 hold. The static drop at the peak window is
+0.67% (8.04 mV) on VDD and 0.64% (7.72 mV) on VSS. The drop and current
+density beside each tap at 1.25 times the peak are listed in the following
+table, with the ratio to the LEF limit on each layer.
+
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+Tap  Net  Strap x (um)  1.25 x pk  Drop (mV)  Drop (%)  TopMetal1  TopVia1  Metal5  Metal1
+                        (mA)
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+0    VDD  501.20        24.8       7.44       0.620     0.015      0.028    0.093   0.201
+0    VSS  521.20        26.5       8.17       0.681     0.009      0.032    0.089   0.170
+1    VDD  1523.60       73.3       9.80       0.817     0.024      0.086    0.199   0.491
+1    VSS  1543.60       72.8       9.65       0.804     0.023      0.090    0.229   0.414
+2    VDD  2546.00       58.6       10.05      0.837     0.011      0.087    0.182   0.331
+2    VSS  2566.00       59.1       9.61       0.801     0.011      0.088    0.176   0.361
+3    VDD  3568.40       73.6       9.18       0.765     0.025      0.086    0.215   0.427
+3    VSS  3588.40       70.5       8.94       0.745     0.024      0.088    0.199   0.465
+4    VDD  4590.80       24.6       7.56       0.630     0.014      0.028    0.082   0.153
+4    VSS  4610.80       25.8       7.53       0.627     0.009      0.029    0.160   0.240
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+
+The worst current density is 0.728 of the LEF limit on a Metal1 rail of VDD at
+(1668.95, 653.94) um, in channel 0's match array, against 0.70. It lies
+inside the block, away from the taps, and is listed as an open item. Metal5
+reaches 0.321 and every other layer less.
+
+The skew of clk_core at the slow corner is 0.436 ns and that of clk_buf
+0.416 ns, and the smallest SRAM read lead is 0.345 ns on clk_core, as section
+2 of the aldc_dre specification lists. Both lie inside the block, whose own
+timing closes with them (setup +0.271 ns, hold +0.081 ns at sign-off). The
+hand-off check found the timing models' arcs within 6.5 ps of the block's
+timing at all three corners, and the hand-off constraints gave the flow's
+worst slacks (func: setup +0.427, +1.634 and +2.269 ns, hold +0.182, +0.159
+and +0.101 ns at the slow, typical and fast corners). The SPEF files hold
+146,162 nets each. The 14 clk_core chains hold 1,925 or 1,926 flip-flops and
+the 2 clk_buf chains 466, and on the final netlist the BIST of both ports
+passed on all 16 macros.
