@@ -279,3 +279,12 @@ sign-off was killed for want of memory beside two DRC runs and was run
 again in the same checkout. The scan shift, final-netlist BIST, reset,
 current-density (worst ratio 0.662) and hand-off checks passed. This is
 release 1.1 (``release_1.1.rst``).
+
+A pass at commit ``0eabcdb``, with the repaired RTL and the flow of run r36,
+from a clean clone with an empty home folder, passed in 21.7 minutes. For
+its first ten minutes a second CI run of the same commit, started by mistake
+from another folder, shared the cores, until it was stopped. The flow rebuilt
+the r36 DEF byte for byte (setup +0.427 ns after the fill, 0 router
+violations), the new fault check passed, and the proof ended EQUIVALENT. The
+bench group, with coverage and mutants, took 1,092 s and was the longest
+step.

@@ -200,6 +200,7 @@ below. The first four were listed open in release 1.1 already.
 
 Not run on the layout of release 1.2: the release bars (``signoff run
 --release``), the kit's extra DRC rules and its density rules, a fresh
-checkout of the release commit and a CI pass on a clean clone. The whole run
-was made in the working tree, whose build folder held the stages of the runs
-before.
+checkout of the release commit. The whole run was made in the working tree,
+whose build folder held the stages of the runs before. A CI pass on a clean
+clone of commit ``0eabcdb`` rebuilt the r36 DEF byte for byte and passed
+(``runs/README.rst``, section 3).
