@@ -398,8 +398,6 @@ puts "floorplan: [llength [lsearch -all [dict values $owner] shared]] shared cel
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
 # Every signal pin stands where the abstract of release 1.0 puts it, so that
 # the block drops into the chip in its place. That release planned them from
 # the data flow: stream pins over their own macros, grouped by channel, with
