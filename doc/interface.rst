@@ -285,7 +285,9 @@ APPEND sets INDEX_TAIL to 0, and the host sets INDEX_HEAD before it. The
 decoder advances INDEX_TAIL when it has read an entry, before it decodes that
 record, and the host may write record j while (j - INDEX_TAIL) mod 128 is below
 64. The decoder reads at most one entry ahead of the record that it decodes,
-so after an error INDEX_TAIL may count the next entry too.
+and may begin the next record before it finds an error at a record's end
+marker, so after an error INDEX_TAIL may count up to two entries past the one
+in error.
 
 3.5 Commands and states
 -----------------------
