@@ -131,7 +131,7 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.sum
 	$(call run_router,flow/cts.tcl,$(BUILD)/6_place,$(basename $@),7_cts)
 
 $(BUILD)/8_groute.sum: $(BUILD)/7_cts.odb FORCE
-	$(call stamp,$@,$(BUILD)/7_cts.odb flow/route.tcl flow/layers.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS))
+	$(call stamp,$@,$(BUILD)/7_cts.odb flow/route.tcl flow/pdn_inner.tcl flow/layers.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS))
 
 $(BUILD)/8_groute.odb: $(BUILD)/8_groute.sum
 	$(call run_router,flow/route.tcl,$(BUILD)/7_cts,$(basename $@),8_groute,ROUTE_STEP=global)

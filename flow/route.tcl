@@ -21,6 +21,13 @@ read_modes
 define_scenes
 
 # ----------------------------------------------------------------------------
+# Straps beside the inner taps
+# ----------------------------------------------------------------------------
+if {$env(ROUTE_STEP) eq "global"} {
+    source [file join [file dirname [info script]] pdn_inner.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 global_route -verbose -allow_congestion \
