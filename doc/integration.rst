@@ -181,7 +181,11 @@ The abstract also shows the 24 TopMetal1 straps of 4 um of each net as VDD and
 VSS pins. The chip lands on none of them. They join the Metal1 rails through
 via stacks, and supply fed there would run into the followpins beside them.
 The drop and current-density figures below hold only for supply fed at the
-tap straps.
+tap straps. From release 1.3 on, six more pairs of 4 um TopMetal1 straps
+stand one twentieth of the die width either side of taps 1 to 3 (x = 1278.0,
+1789.2, 2300.4, 2811.6, 3322.8 and 3834.0 um between the two straps of a
+pair). They are no pins, lie under the abstract's TopMetal1 obstruction, and
+the chip lands on none of them.
 
 At the peak window of run r23 the block draws 240.36 mW at 1.20 V, which is
 200.3 mA on each rail, and 250.4 mA at 1.25 times the peak, the load at which
@@ -871,3 +875,57 @@ and +0.101 ns at the slow, typical and fast corners). The SPEF files hold
 146,162 nets each. The 14 clk_core chains hold 1,925 or 1,926 flip-flops and
 the 2 clk_buf chains 466, and on the final netlist the BIST of both ports
 passed on all 16 macros.
+
+13 Release 1.3
+==============
+
+Release 1.3 is the layout of run r39: the RTL, outline, pins, placement and
+clock trees of release 1.2, with six more TopMetal1 pairs beside the inner
+taps (section 4), which take the current density of the Metal1 rails there
+under the limit. Its abstract matches that of release 1.0 in the outline,
+the 340 pins and the 396 pin shapes with their layers and positions. The
+chip takes the timing models, parasitics and constraints of release 1.3 in
+place of earlier ones; the cells and their places are those of release 1.2,
+and the routing differs. The figures of this section come from the sign-off
+runs and the hand-off views of release 1.3 on the layout of run r39
+(``runs/r37_grid.rst``).
+
+The netlist holds 145,093 instances with the 16 macros, of which 26,743 are
+buffers and delay cells. At the peak window the block draws 244.73 mW at
+1.20 V, which is 254.9 mA on each rail at 1.25 times the peak. The largest tap
+current at that load is 73.5 mA (tap 3, VDD), below the 74.6 mA of release
+1.1, so the landings of section 4 hold. The static drop at the peak window is
+0.61% (7.30 mV) on VDD and 0.59% (7.12 mV) on VSS. The drop and current
+density beside each tap at 1.25 times the peak are listed in the following
+table, with the ratio to the LEF limit on each layer.
+
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+Tap  Net  Strap x (um)  1.25 x pk  Drop (mV)  Drop (%)  TopMetal1  TopVia1  Metal5  Metal1
+                        (mA)
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+0    VDD  501.20        24.8       7.20       0.600     0.015      0.029    0.096   0.193
+0    VSS  521.20        26.0       7.47       0.622     0.009      0.031    0.087   0.158
+1    VDD  1523.60       73.0       9.12       0.760     0.024      0.082    0.191   0.456
+1    VSS  1543.60       73.4       8.85       0.738     0.027      0.086    0.223   0.379
+2    VDD  2546.00       58.9       8.95       0.746     0.011      0.084    0.177   0.342
+2    VSS  2566.00       59.2       8.90       0.742     0.011      0.085    0.171   0.352
+3    VDD  3568.40       73.5       8.56       0.714     0.024      0.083    0.225   0.405
+3    VSS  3588.40       71.1       8.26       0.689     0.028      0.084    0.198   0.407
+4    VDD  4590.80       24.7       7.23       0.603     0.015      0.028    0.083   0.151
+4    VSS  4610.80       25.3       7.21       0.600     0.009      0.028    0.157   0.242
+===  ===  ============  =========  =========  ========  =========  =======  ======  ======
+
+The worst current density is 0.570 of the LEF limit on a Metal1 rail of VDD at
+(1668.95, 653.94) um, in channel 0's match array, against 0.70. Metal5
+reaches 0.286 and every other layer less.
+
+The skew of clk_core at the slow corner is 0.454 ns and that of clk_buf
+0.382 ns, and the smallest SRAM read lead is 0.361 ns on clk_core, as section
+2 of the aldc_dre specification lists. Both lie inside the block, whose own
+timing closes with them (setup +0.234 ns, hold +0.078 ns at sign-off). The
+hand-off check found the timing models' arcs within 5.2 ps of the block's
+timing at all three corners. The hand-off netlist, SPEF and constraints gave
+worst slacks of setup +0.404, +1.915 and +2.427 ns and hold +0.199, +0.164
+and +0.104 ns at the slow, typical and fast corners, equal to those of the
+session that wrote the timing models. The SPEF files hold 146,214 nets
+each.

@@ -50,7 +50,7 @@ exceeds 1.5 times a period of the other, since the flush after a reset relies
 on it.
 
 The clock trees of the final layout are listed in the following table, from
-the clock-tree report of run r36 (``make clock-report``) with extracted wires
+the clock-tree report of run r39 (``make clock-report``) with extracted wires
 and the 5% late derate. Insertion delays are in ns from the clock port to the
 flip-flops' clock pins, and skew is the latest minus the earliest arrival over
 every flip-flop of the clock.
@@ -59,10 +59,10 @@ every flip-flop of the clock.
 Clock     Corner  Flip-flops  Insertion delay    Skew   Buffers  Gates  Levels
                               (min, mean, max)
 ========  ======  ==========  =================  =====  =======  =====  ======
-clk_core  slow    26,957      2.562 2.676 2.997  0.436  4,683    2,212  12-16
-clk_core  fast    26,957      1.169 1.209 1.432  0.262  4,683    2,212  12-16
-clk_buf   slow    932         2.284 2.408 2.700  0.416  287      20     11-13
-clk_buf   fast    932         1.084 1.141 1.339  0.256  287      20     11-13
+clk_core  slow    26,957      2.560 2.673 3.014  0.454  4,683    2,212  12-16
+clk_core  fast    26,957      1.167 1.206 1.441  0.274  4,683    2,212  12-16
+clk_buf   slow    932         2.286 2.408 2.667  0.382  287      20     11-13
+clk_buf   fast    932         1.086 1.143 1.320  0.235  287      20     11-13
 ========  ======  ==========  =================  =====  =======  =====  ======
 
 The SRAM clock pins lead on purpose (section 4). After the tree is built, each
@@ -77,23 +77,23 @@ ns at the slow and fast corners.
 ========  ==================================  ===========  ===========
 Clock     Macro ports and registers           Slow         Fast
 ========  ==================================  ===========  ===========
-clk_core  Read ports, earliest capture        0.35 - 0.77  0.16 - 0.36
+clk_core  Read ports, earliest capture        0.36 - 0.75  0.15 - 0.35
 clk_buf   Read ports, earliest capture        0.49 - 0.65  0.21 - 0.25
-clk_core  Write and index ports, launch       0.43 - 0.78  0.16 - 0.33
-clk_buf   Write and read ports, launch        0.31 - 1.32  0.12 - 0.55
+clk_core  Write and index ports, launch       0.42 - 0.77  0.15 - 0.33
+clk_buf   Write and read ports, launch        0.34 - 1.31  0.13 - 0.55
 ========  ==================================  ===========  ===========
 
 Every read port but one leads its earliest capture register by at least the
 0.4 ns that the read paths need at the slow corner. Port B of bank 1 of
-channel 0's rebuild FIFO leads its earliest one by 0.35 ns and their mean by
-0.54 ns, and its read paths met setup at sign-off in run r36. The lead is
+channel 0's rebuild FIFO leads its earliest one by 0.36 ns and their mean by
+0.53 ns, and its read paths met setup at sign-off in run r39. The lead is
 bounded by the tree itself, since a pin moves only up its own branch. The
 clk_buf write ports of the record and rebuild FIFOs lead their launch
-registers by 0.46 to 1.32 ns at the slow corner, more than the 0.4 ns aimed
+registers by 0.43 to 1.31 ns at the slow corner, more than the 0.4 ns aimed
 at, because their move is judged against the pin's own arrival and not
 against these registers. That lead is taken from write paths that have a
 whole clk_buf period less the macro's setup, and every path met timing at
-sign-off in run r36. The clk_buf read ports' address registers lead by 0.31
+sign-off in run r39. The clk_buf read ports' address registers lead by 0.34
 ns at the least (port B of bank 1 of channel 0's output FIFO).
 
 Each domain has its own active-low reset, asserted asynchronously and released
@@ -433,6 +433,8 @@ Metal5         8 um         Over each macro's VDD!, VDDARRAY! and VSS! bands (ab
 TopMetal1      10 um        The ten tap straps, joined to Metal5 only
 TopMetal1      4 um         A pair every twentieth of the die width, and one down each gap
                             between two macros of a row, joined to Metal1 and Metal5
+TopMetal1      4 um         A pair one pitch either side of each inner tap, joined to Metal1
+                            and Metal5, not pins, built after the clock tree
 =============  ===========  =============================================================
 
 The straps are sized by hand at 1.25 times the peak window's power. The peak
@@ -454,20 +456,39 @@ Metal5 pair in 20 rows, and 0.708 in run r15 with one pair in 6 rows). The
 tap straps therefore join Metal5 only, and the rails are fed from the regular
 straps (run r16).
 
-Runs r16 and r18, on the same grid, give the following figures at the peak
-window, from the sign-off drop analysis and the project's current-density
-script at 1.25 times the peak.
+A rail piece between two straps also feeds the cells on it from both ends,
+about half of their current from each. Beside the three inner taps, which
+feed four fifths of the load, the rail segments just outward of the first
+regular straps carry both currents at their largest, and the worst Metal1
+piece of every release lay on one of them. In run r36 one such segment, east
+of tap 1, held 19 match and equal flip-flops of channel 0, and its rail
+reached 0.728 of the limit, of which its own cells gave 0.38 and the tap's
+share 0.35. A TopMetal1 pair in the middle of each of these six segments,
+one pitch from the tap, halves them. The pairs are not pins, since the chip
+reaches the block at the taps alone. They are built at the start of global
+routing, after the clock tree, since the routability-driven placement reads
+the routing capacity that their via stacks take: built with the grid, they
+gave a new placement with 1,751 more buffers and delay cells (run r37).
+pdngen then also joins the rails to the tap straps, so the flow removes the
+via stacks and pads that it puts on the rails under them. In run r39 the
+worst Metal1 piece, on the same rail as in r36, stands at 0.570 of the limit
+and the worst tap drop at 0.760% at 1.25 times the peak.
 
-==========================  ================  ===========
-Figure                      Measured          Limit
-==========================  ================  ===========
-Power                       240.3 mW          -
-Static drop, VDD            0.62% (7.5 mV)    1.6%
-Static drop, VSS            0.65% (7.8 mV)    1.6%
-Current density, Metal1     0.643             0.70
-Current density, Metal5     0.314             0.70
-Current density, vias       0.133 (TopVia1)   0.70
-==========================  ================  ===========
+Runs r16 and r18, before the pairs beside the inner taps, and run r39, the
+layout of release 1.3, give the following figures at the peak window, from
+the sign-off drop analysis and the project's current-density script at 1.25
+times the peak.
+
+==========================  ================  ================  ===========
+Figure                      r16 and r18       r39               Limit
+==========================  ================  ================  ===========
+Power                       240.3 mW          244.73 mW         -
+Static drop, VDD            0.62% (7.5 mV)    0.61% (7.30 mV)   1.6%
+Static drop, VSS            0.65% (7.8 mV)    0.59% (7.12 mV)   1.6%
+Current density, Metal1     0.643             0.570             0.70
+Current density, Metal5     0.314             0.286             0.70
+Current density, vias       0.133 (TopVia1)   0.114 (TopVia1)   0.70
+==========================  ================  ================  ===========
 
 The taps do not share the load evenly as the sizing assumed. In run r23
 taps 1 and 3, around the match arrays, carry 68 to 74 mA at 1.25 times the

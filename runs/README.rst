@@ -106,6 +106,12 @@ r35   fill      +0.407   0.0       +0.108  -         0      -         r34 with b
                                                                        9.677 ns BIST read bound
 r36   fill      +0.427   0.0       +0.101  -         0      -         Collar capture registers again, compare a cycle
                                                                        later; whole sign-off (runs/r29_repairs.rst)
+r37   fill      +0.386   0.0       +0.101  -         0      -         TopMetal1 pairs beside the inner taps in the
+                                                                       grid; new placement, 28,551 buffers; not used
+r38   fill      +0.404   0.0       +0.105  -         0      -         Pairs built before global route; rails joined to
+                                                                       the tap straps, density 0.872; not used
+r39   fill      +0.404   0.0       +0.104  -         0      -         r38 without the stacks under the tap straps;
+                                                                       density 0.570 (runs/r37_grid.rst), release 1.3
 ====  ========  =======  ========  ======  ========  =====  ========  ====================================================
 
 Hold is the worst of the corners that the run repaired (slow only before
@@ -147,6 +153,8 @@ Record                              Decision
 ``r29_repairs.rst``                 The RTL repairs on the layout, runs r29 to r36: pins,
                                     register port, output buffers, BIST read constraint,
                                     and the whole sign-off of r36
+``r37_grid.rst``                    Metal1 current density beside the inner taps, runs
+                                    r37 to r39: trace, TopMetal1 pairs, release 1.3 checks
 ==================================  ==========================================================
 
 3 Continuous integration
