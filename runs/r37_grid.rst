@@ -68,7 +68,7 @@ array; which of the two moved it was not isolated.
 
 The worst Metal1 piece of every release lies beside the first regular strap
 outward of an inner tap: 0.643 at x = 1410 um, west of tap 1, in release 1.0
-(run r16), 0.662 at x = 3711 um, east of tap 3, in release 1.1, and 0.728 at
+(run r23), 0.662 at x = 3711 um, east of tap 3, in release 1.1, and 0.728 at
 x = 1669 um, east of tap 1, in release 1.2. There the rail carries the
 largest share of the east-west current, and the figure follows whichever
 cells the placement puts on the segment.
