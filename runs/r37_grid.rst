@@ -188,3 +188,83 @@ Patch                           Change
 ==============================  ====================================================
 
 Neither patched flow was run again to compare its DEF with that of its run.
+
+7 Release checks
+================
+
+A fresh clone of commit ``5faa93e``, beside the locked limits and with an
+empty build folder, ran ``make signoff SIGNOFF_CONFIG="signoff/aldc_dre.toml
+--release -j 2"`` on cores 0 to 12: the flow on cores 0 to 7 with eight
+threads, the project's own checks, the sign-off with the release bars, and
+the current-density script on its drop analysis. The sign-off ran two checks
+at a time, so that the extra-rule DRC of this section could run beside it.
+The flow rebuilt the r39 DEF byte for byte (md5
+``e10f5db6f2dcc113b7a34d736192bb65``). The own checks passed:
+
+::
+
+   hand-off check passed
+   abstract build/aldc_dre/handoff/aldc_dre.lef matches tests/cases/abstract_1.0.txt: macro aldc_dre 5112.000 BY 1288.980, 340 pins (338 signal, 2 supply), 396 pin shapes
+   BENCH PASS: no control output unknown in 200 cycles after reset
+   fault-check: PASS
+   BENCH chain 13 clk_core report length 1926, measured 1926,  529 bits compared,    0 mismatches
+   BENCH chain 15 clk_buf  report length  466, measured  466, 1989 bits compared,    0 mismatches
+   BENCH 20517.4 ns: BIST_PASS reads 0000ffff
+   BENCH 20562.5 ns: BIST_FAIL reads 00000000
+
+All 16 chains shifted with 0 mismatches.
+
+The sign-off with the release bars ended in SIGNOFF FAIL on the power goal
+alone, and the record check passed against the figures that the recording
+run of section 4 had written:
+
+::
+
+   PASS  lvs          11 of 11 items passed, 1569 s
+   PASS  slack        42 of 42 items passed, 4526 s
+   PASS  drc          3 of 3 items passed, 4615 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  mutants      2 of 2 items passed, 8201 s
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail power_mw: 244.73 (at most 221)
+   PASS  faults       2 of 2 items passed, 775 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL aldc_dre (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+   worst ratio 0.570 of the LEF limit on Metal1, VDD at (1668.945, 653.940); allowed 0.70
+   current density check passed
+
+Its figures equal those of the recording run: setup +0.234 ns, hold +0.078
+ns, power 244.73 mW, 155.01 MB/s, line and branch coverage 99.0% and 98.4%,
+29 of 30 mutants caught. This run is the whole run of release 1.3; no
+separate run without the release bars was made. It took 2.5 hours with two
+checks at a time, against about 45 minutes for a whole run with the default.
+
+Two DRC runs of their own read the r39 GDS of the working tree, whose DEF is
+that of the fresh clone, from scratch copies of the configuration that differ
+only in ``extra_rules = true`` and ``patience = 12`` for the first and in
+``density = true`` for the second. Earlier starts of both beside whole and
+recording runs were stopped for want of memory.
+
+The density run (``--only drc -j 3``) passed the main rules and every
+density rule but the chip's TopMetal2, as in releases 1.0 and 1.1:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 1907 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (2556.00, 644.49) in aldc_dre
+
+Its log gives Activ 36.50%, GatPoly 21.27%, Metal1 44.80%, Metal2 37.79%,
+Metal3 36.04%, Metal4 44.63%, Metal5 51.74% and TopMetal1 45.69%, each
+within its global limits. No window rule is broken.
+
+The extra-rule run (``--only drc -j 2``, cores 13 and 14) started at 13:40
+beside the recording run of section 4. Its three main tables passed (0
+items), and the flat part with the extra rules had run for 3.6 hours, against
+3.0 hours on the r23 GDS, and had not finished when this record was written.
+The extra rules are therefore not shown met on release 1.3.
+
+A CI pass on a clean clone of release 1.3 was not made. In the fresh clone,
+``make check-flow check-floorplan early`` passed after the release run, and
+its ``make signoff`` holds the bench, layout, scan, BIST and equivalence
+checks of CI.
