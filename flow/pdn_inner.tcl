@@ -17,7 +17,7 @@
 # The tap straps exist by now, and pdngen joins the rails to every TopMetal1
 # strap of the net, theirs too. The tap straps must reach Metal5 alone (see
 # pdn.tcl), so the via stacks that it puts on the rails under them are taken
-# out again, and their count is checked.
+# out again, their count is printed, and the grid's connectivity is checked.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
